@@ -1,0 +1,366 @@
+Gopalganj-HBF interface
+=======================
+
+Gopalganj-HBF precodes four carriers. Each slice takes resource elements (REs) of four layers on its
+west port, multiplies them by the precoder of the RE's group and sends eight chain samples out of its
+east port. The top receives channel records and configuration on a 256-bit stream, computes
+zero-forcing precoders with its QR engine and writes them into the slices, and issues analog
+codewords on every symbol pulse. This note gives everything that can be seen at the ports, so that
+the design can be verified from it.
+
+Everything runs on ``clk_core`` and every input is sampled on its rising edge. A cycle number in this
+note counts rising edges. "Accepted" means valid and ready both high at a port in the same cycle.
+Bus bits for slice ``k`` of a width ``W`` sit at ``k*W`` to ``k*W+W-1``. ``COLUMNS`` is the number of
+apply columns per slice (4 as built), and ``PHASES = 8 / COLUMNS``.
+
+Top ports
+---------
+
+=================  ===  =====  ==========================================================
+port               dir  width  function
+=================  ===  =====  ==========================================================
+clk_core           in   1      the only clock, 1,228.8 MHz in function, 100 MHz in shift
+rst_n              in   1      synchronous reset, active low
+scan_en            in   1      scan shift enable, 0 in function
+scan_in            in   72     scan chain inputs (chains 16k to 16k+15 are slice k's)
+scan_out           out  72     scan chain outputs
+sym_valid          in   4      an RE is offered, one bit a slice
+sym_ready          out  4      the slice can take an RE in this cycle
+sym_first          in   4      the RE is the first of a symbol
+sym_slot           in   4      with sym_first, the symbol is the first of a slot
+sym_data           in   320    four layer symbols a slice
+chain_valid        out  4      a beat of chain samples
+chain_first        out  4      the beat is the first of a symbol
+chain_sel          out  4      0 for chains 0 to 3, 1 for chains 4 to 7
+chain_data         out  512    four chain samples a slice
+chs_tvalid         in   1      channel stream beat offered
+chs_tready         out  1      channel stream beat taken
+chs_tdata          in   256    channel stream data
+chs_tlast          in   1      last beat of a packet
+cw_valid           out  1      a codeword beat
+cw_addr            out  3      beat number, 0 to 7
+cw_data            out  64     codeword data
+tmg_slot           in   1      slot pulse from the radio timing
+tmg_symbol         in   1      symbol pulse from the radio timing
+=================  ===  =====  ==========================================================
+
+Every output is driven by a register. The scan ports stand in the RTL with ``scan_out`` tied low. The
+chains are inserted after the floorplan.
+
+Formats
+-------
+
+Numbers are two's complement. A complex value is stored with I in the lower half and Q in the upper
+half of its field.
+
+=====================  =====================================================================
+item                   layout
+=====================  =====================================================================
+layer symbol           20 bits, layer ``k`` of an RE at ``sym_data[20k+19:20k]`` of its slice, 10-bit I and Q
+chain sample           32 bits, position ``j`` of a beat at ``chain_data[32j+31:32j]``, chain ``4*chain_sel+j``, 16-bit I and Q
+element                24 bits, 12-bit I and Q
+word                   768 bits, element of chain ``i`` and layer ``k`` at bits ``24e+23:24e`` with ``e = 4i + k``
+codebook entry         256 bits, element ``n`` (0 to 31) at bits ``8n+7:8n``, phase in ``[5:0]`` and gain in ``[7:6]``
+=====================  =====================================================================
+
+A word holds either a channel record (``h[i][k]``, the uplink channel from layer ``k`` to chain ``i``
+as seen through the current analog codewords) or a precoder (``c[i][k]``, the coefficient that
+layer ``k`` contributes to chain ``i``).
+
+Channel stream
+--------------
+
+The stream follows AXI4-Stream. A beat is accepted when ``chs_tvalid`` and ``chs_tready`` are both high.
+Every packet starts with a header beat and ends with the beat that carries ``chs_tlast``.
+
+Header beat:
+
+==============  ===========================================================
+bits            field
+==============  ===========================================================
+[3:0]           type
+[5:4]           slice
+[6]             polarization (codebook entry and beam schedule)
+[15:8]          index
+[47:16]         register data (register write)
+[255:48]        ignored
+==============  ===========================================================
+
+=====  ===============  =============  ======================================  ===========
+type   packet           payload beats  index                                   destination
+=====  ===============  =============  ======================================  ===========
+1      channel record   3              group, 0 to 65                          record region of the slice
+2      precoder load    3              group, 0 to 65                          next bank of the slice
+3      codebook entry   1              beam, 0 to 255                          codebook of the polarization
+4      beam schedule    1              entry, 0 to 13                          schedule of the polarization
+5      register write   0              register address                        configuration register
+=====  ===============  =============  ======================================  ===========
+
+Payload beat ``b`` of a record or precoder carries word bits ``256b+255:256b``. The payload of a
+codebook entry is the entry itself. The payload of a beam schedule carries the beam number in bits
+``[7:0]``. A register write is a single beat, so its header carries ``chs_tlast``.
+
+A packet is malformed when its type is not one of the five, its index is out of range, ``chs_tlast``
+comes before the last payload beat, or it is missing on the last payload beat. A malformed packet is
+dropped, from its header up to and including the beat that carries ``chs_tlast``. Nothing of it is
+written, and no beat of it changes any state. A register write to an address outside the table below
+is dropped as well.
+
+After reset the ingest discards every beat up to and including the first beat with ``chs_tlast``.
+This removes the rest of a packet that the reset cut short. The source must therefore finish an
+interrupted packet, or send a one-beat packet (a register write to an unused address serves), before
+its first real packet after a reset.
+
+``chs_tready`` is low during reset. It also goes low while the ingest transfers a record or precoder
+to a slice (about 30 cycles a packet), and in a cycle in which a codebook or schedule write would
+meet the beam controller's read (see below). The source may hold ``chs_tvalid`` and its data for any
+number of cycles.
+
+Registers
+---------
+
+=========  ===========  ======  ============================================================
+address    name         reset   bits
+=========  ===========  ======  ============================================================
+0x00       enable       0       ``[3:0]`` slice enables
+0x01       shift        0       ``[4k+3:4k]`` output shift of slice ``k``
+0x02       exercise     0       ``[0]`` exercise reads in every SRAM
+=========  ===========  ======  ============================================================
+
+A register write whose header is accepted in cycle ``t`` is seen by the slices from cycle ``t + 8``.
+Enable and shift are shadowed in each slice and take effect with the next honoured ``sym_first`` (see
+below). A ``sym_first`` accepted at the west port in cycle ``t + 8`` or later sees the new value; one
+accepted earlier may see the old or the new value. No RE ever mixes two settings.
+
+Layer symbols and chain samples
+-------------------------------
+
+Each slice has its own west and east ports. ``sym_ready`` is a register output that never depends on
+``sym_valid`` in the same cycle. While a slice is enabled and out of reset it raises ``sym_ready``
+for one cycle in every ``PHASES`` cycles (every other cycle at ``COLUMNS = 4``), and it is never high
+in two cycles fewer than ``PHASES`` apart. With the source never empty, an RE is accepted every
+``PHASES`` cycles, so a symbol of 3,168 REs takes ``3,168 * PHASES`` cycles (6,336 at
+``COLUMNS = 4``).
+
+The slice counts REs. RE ``n`` of a symbol (0 to 3,167) belongs to group ``n / 48``. An RE with
+``sym_first`` is honoured only where the count is at RE 0, that is, at the first RE after the slice
+starts or after 3,168 REs of the previous symbol. There it starts a symbol, loads the shadowed enable
+and shift, and with ``sym_slot`` also starts a slot. A ``sym_first`` elsewhere is ignored, and so is
+its ``sym_slot``, and the RE is processed as an ordinary one. A symbol that reaches RE 3,168 without a
+new ``sym_first`` goes on as an unmarked symbol: the count restarts at 0, no setting is loaded and no
+slot starts.
+
+After reset, and after the enable bit of a slice goes from 0 to 1, the slice accepts REs and discards
+them, with no output, until one carries ``sym_first``. That RE is honoured. When an honoured
+``sym_first`` loads an enable of 0, its RE is discarded and ``sym_ready`` stays low until the enable
+bit is 1 again. A disable therefore lets the current symbol finish. The first ``sym_ready`` after
+reset or after an enable may come a few cycles late, while the slice fetches its group 0 precoder.
+
+For every processed RE the slice computes, for each chain ``i``,
+
+``acc[i] = sum over k of x[k] * c[i][k]`` (complex, exact), and
+``y[i] = sat16(rnd(acc[i], s))`` for I and Q, with ``s`` the shadowed shift of the slice.
+
+Here ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)`` for ``s`` of 1 or more and ``rnd(x, 0) = x``, and
+``sat16`` clips to -32,768 and 32,767. ``c`` is the active precoder of the RE's group. A group that
+has had no precoder since reset gives ``y = 0``.
+
+Each processed RE leaves as two beats, ``chain_sel`` 0 with chains 0 to 3 and ``chain_sel`` 1 with
+chains 4 to 7. For an RE accepted in cycle ``t`` the last beat leaves in cycle ``t + 6 + PHASES`` and
+the first ``PHASES / 2`` cycles before it (cycles ``t + 7`` and ``t + 8`` at ``COLUMNS = 4``). The
+apply latency is therefore 8 cycles at ``COLUMNS = 4`` and 10 at ``COLUMNS = 2``, the same in every
+slice. ``chain_first`` is high on the first beat of an RE that was honoured with ``sym_first``.
+``chain_valid`` is low in every other cycle, and ``chain_data`` is then 0. The east port has no
+ready signal.
+
+Precoder banks and the flip
+---------------------------
+
+Each slice keeps three regions of 66 words: channel records, bank 0 and bank 1. For each group it
+keeps a valid bit, an active-bank bit and a pending bit, all 0 after reset.
+
+A precoder (from a precoder load or from the QR engine) is written to the group's inactive bank as
+one whole word, at once, and sets the group's pending bit. A second precoder for the same group before
+the flip replaces the first.
+
+At the RE that starts a slot (honoured ``sym_first`` with ``sym_slot``), every group whose pending bit
+is set flips: its active bit is inverted, valid is set and pending is cleared. The RE that starts the
+slot, and every later RE of group 0 in that symbol, already uses the new precoder. A precoder whose
+write completes in the same cycle as the slot-starting RE arrives at the slice, or later, flips at the
+next slot. Precoders written before that cycle flip at this slot, group 0 included, whatever their
+offset from the slot start.
+
+The slice's store port (below) is internal to the block, so the bench sees the flip only through the
+chain samples. Seen from the ports, a precoder load whose last beat is accepted in cycle ``t`` is
+written into its slice by cycle ``t + 96``, even when the QR engine is using the same slice's store
+port. A slot start accepted at the west port in cycle ``t + 96`` or later flips it. One accepted before
+cycle ``t`` flips it at the following slot. One in between flips it at either slot, but always whole:
+every RE of a group uses exactly one of the two precoders.
+
+QR engine
+---------
+
+The QR engine keeps a fresh bit for each group of each slice. The bit is set when the ingest has
+written a channel record for the group. It is cleared when the QR engine starts a job on that record,
+and when a precoder load for the group is accepted. A precoder load also cancels a job of that
+group whose result has not started to be written, so that only a record received after the load can
+replace a loaded precoder. A record that arrives while a job on its group runs sets the fresh bit
+again and is processed after that job.
+
+The engine runs one job at a time. It picks the next fresh record in round-robin order over slices
+(slice 0 to 3) and, within a slice, over groups from the one after the last served. The order is not
+otherwise guaranteed, so the bench checks only that every group ends on the precoder of its newest
+record or load. A job's precoder is written to the slice's next bank like a precoder load. With
+records always waiting, jobs complete at most 581 cycles apart on average.
+
+The job computes ``W = conj(Q R^-H)`` for the record ``H`` (8 by 4), so that ``H^T W`` is a real
+positive multiple of the identity for a full-rank record. The arithmetic is exact integer arithmetic
+with the rounding ``rnd`` above and ``satN``, which clips to the ``N``-bit signed range.
+``conj`` negates Q, and products of complex values are formed exactly before they are rounded, each
+part on its own.
+
+.. code-block:: text
+
+   v[i][k] = h[i][k]                       for chain i in 0..7, layer k in 0..3
+
+   for k in 0..3:
+       n = sum over i of (I(v[i][k])^2 + Q(v[i][k])^2)
+       if n < 256: every c[i][k] = 0, stop
+       z = the integer with 2^25 <= n * 4^z < 2^27            (0 to 9)
+       m = n * 4^z
+       r[k] = the largest integer r with r^2 * m <= 2^68      (22 bits)
+       e[k] = z
+       q[i][k] = sat16(rnd(v[i][k] * r[k], 20 - z))           for every i
+       for j in k+1..3:
+           R[k][j] = rnd(sum over i of conj(q[i][k]) * v[i][j], 14)
+           v[i][j] = sat16(v[i][j] - rnd(q[i][k] * R[k][j], 14))   for every i
+
+   zmax = the largest e[k]
+   g = 14 - zmax
+   for k in 3 down to 0:
+       for every i:
+           x = sat24(q[i][k] - sum over l in k+1..3 of rnd(w[i][l] * conj(R[k][l]), g))
+           w[i][k] = sat24(rnd(x * r[k], 20 + zmax - e[k]))
+
+   M = the largest |I(w[i][k])| or |Q(w[i][k])| over every i and k
+   s = max(0, bits(M) - 11)                # bits(M) is the length of M in binary, bits(0) = 0
+   I(c[i][k]) = sat12(rnd(I(w[i][k]), s))
+   Q(c[i][k]) = sat12(rnd(-Q(w[i][k]), s))
+
+``r[k]`` is the reciprocal square root of the column norm, ``2^(34-z) / sqrt(n)`` rounded down, and
+``q`` is the unit column scaled by 2^14. The sum over ``l`` is empty for ``k = 3``. A record with a
+column that is zero, or that depends on the earlier columns, ends at ``n < 256`` and gives an all-zero
+precoder, which is written and flips like any other.
+
+Beam controller
+---------------
+
+The controller holds a codebook of 256 entries and a schedule of 14 entries (beam numbers) for each
+polarization, all unknown after reset, and a schedule position, 0 after reset. ``tmg_slot`` high in
+any cycle sets the position to 0. ``tmg_symbol`` high in cycle ``t`` while no issue is under way
+starts one: the controller reads schedule entry ``p`` (the position, after any ``tmg_slot`` of the same
+cycle) of both polarizations, reads those beams from both codebooks, and advances the position to
+``(p + 1) mod 14``.
+
+The eight beats leave in cycles ``t + 6`` to ``t + 13`` with ``cw_valid`` high and ``cw_addr`` equal to
+the beat number ``b``. Beat ``b`` carries bits ``64b+63:64b`` of polarization 0's entry for ``b`` of
+0 to 3, and bits ``64(b-4)+63:64(b-4)`` of polarization 1's entry for ``b`` of 4 to 7. A ``tmg_symbol``
+in cycles ``t + 1`` to ``t + 13`` is ignored and does not move the position. ``cw_valid`` is low and
+``cw_addr`` and ``cw_data`` are 0 outside the beats.
+
+Codebook and schedule entries are written by their packets. Each codebook is a single-port SRAM, and
+a write can meet the controller's read of the same SRAM. The read wins and the write waits, with
+``chs_tready`` low for up to two cycles around the read. Seen from the ports, the issue started by a
+``tmg_symbol`` in cycle ``t`` uses every codebook and schedule write whose payload beat was accepted in
+cycle ``t`` or earlier, and none accepted later. A write to the entry being read therefore applies from
+the next issue.
+
+SRAM exercise
+-------------
+
+With the exercise bit set, every SRAM of the block (six a slice and the two codebooks) reads a
+rotating address in every cycle that has no functional access, and the data is discarded. Functional
+accesses always win, so the exercise has no effect at any port. It is the power-virus setting.
+
+Reset
+-----
+
+``rst_n`` must be held low for at least 16 cycles. This covers the reset pipeline from the pin to the
+slices (3 cycles) and the apply pipeline (8 to 10 cycles). Every clock gate is enabled during reset,
+so that the synchronous reset reaches every register.
+
+==================================  ===========================================================
+port                                during reset, and until the logic behind it has left reset
+==================================  ===========================================================
+sym_ready, chs_tready               0, so no transfer is accepted
+chain_valid, chain_first, chain_sel 0, with chain_data 0
+cw_valid, cw_addr, cw_data          0
+scan_out                            0
+==================================  ===========================================================
+
+Every port takes transfers again within 32 cycles after ``rst_n`` rises. After reset every group of
+every slice is invalid, with no pending precoder and no fresh record, the registers hold their reset
+values, the schedule position is 0, and the contents of codebooks, schedules and store SRAMs are
+unknown until written. The ingest discards up to the first ``chs_tlast`` and each slice discards REs up
+to the first ``sym_first``, as above.
+
+Slice ports
+-----------
+
+The slice (``hbf_slice``) is instantiated four times, as ``u_slice_0`` to ``u_slice_3``. Every slice
+port is registered inside the slice.
+
+==============  ===  =====  ===========================================================
+port            dir  width  function
+==============  ===  =====  ===========================================================
+clk_core        in   1      clock
+rst_n           in   1      reset from the top's reset pipeline
+scan_en         in   1      scan shift enable
+scan_in         in   16     scan chain inputs
+scan_out        out  16     scan chain outputs
+sym_valid       in   1      as at the top, one cycle later
+sym_ready       out  1      one cycle ahead of the top port
+sym_first       in   1
+sym_slot        in   1
+sym_data        in   80
+chain_valid     out  1      as at the top, one cycle earlier
+chain_first     out  1
+chain_sel       out  1
+chain_data      out  128
+cfg_enable      in   1      slice enable
+cfg_shift       in   4      output shift
+cfg_exercise    in   1      exercise reads
+st_req          in   1      store port beat or request offered
+st_we           in   1      1 for a write burst, 0 for a read request
+st_addr         in   8      ``[7]`` region (0 record, 1 precoder), ``[6:0]`` group
+st_beat         in   5      beat number, 0 to 23
+st_wdata        in   32     write beat, word bits ``32b+31:32b``
+st_gnt          out  1      the slice can take a burst
+st_rvalid       out  1      read beat
+st_rdata        out  32     read data, word bits ``32b+31:32b`` of beat ``b``
+==============  ===  =====  ===========================================================
+
+The top registers each slice's west inputs once and each slice's east outputs once. ``sym_ready``
+leaves the slice one cycle ahead of the port, so an RE accepted at the top port is always taken by the
+slice two cycles later.
+
+Store port
+~~~~~~~~~~
+
+The store port carries whole words as bursts of 24 beats of 32 bits, one burst at a time. A requester
+starts a burst only in a cycle in which it sees ``st_gnt`` high, and after starting one it waits to see
+``st_gnt`` low before it starts the next. The slice lowers ``st_gnt`` within three cycles of a burst's
+first beat at its port, and holds it low for at least 24 cycles.
+
+- A write burst is 24 beats in consecutive cycles with ``st_req`` and ``st_we`` high, the same
+  ``st_addr``, and ``st_beat`` counting 0 to 23. The slice stages the beats and writes the word to its
+  six SRAMs in one cycle after the last beat. A record goes to the record region. A precoder goes to
+  the inactive bank and sets pending in the cycle it is written, which is the cycle that counts for the
+  flip.
+- A read request is one cycle with ``st_req`` high and ``st_we`` low. The slice returns the record, or
+  for region 1 the active precoder, as 24 beats in consecutive cycles with ``st_rvalid`` high, in beat
+  order, starting within 8 cycles of the request.
+
+``st_gnt`` rises again once the staged word is written, or after the last read beat. The coefficient
+fetch of the apply has priority over the store port at the SRAMs, and holds a staged write for at most
+two cycles. Exercise reads never delay either.
