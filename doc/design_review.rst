@@ -1,0 +1,166 @@
+Gopalganj-HBF design review
+===========================
+
+The plan of Gopalganj-HBF was reviewed against the Gopalganj-HBF block implementation specification
+by working concrete cases through it and recomputing its budgets. Each row below is a fault that was
+shown by such a case. Rows DR1 to DR13 come from that review, and rows R1 to R4 from a second reading
+of the plan once the interface specification (Gopalganj-HBF interface) was written. Where a fix
+changed afterwards, the row gives the fix as built.
+
+Bench runs are named by their plusarg (``+test=flip``), flow runs in italics. A row stays open until
+every run it names has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 14 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR1
+     - Back-to-back symbols at C = 4. Group 0 of a slot's first symbol is fetched during the last
+       group of the previous symbol, before the RE with ``sym_slot`` flips the banks, so its 48 REs
+       run on the old precoder in every slot and slice. Fetching again costs 2 cycles, which breaks
+       the apply latency or the symbol rate.
+     - high
+     - When group 0 is pending it is fetched from both banks, into the next-group set and an
+       alternate copy, and ``sym_slot`` on the first RE selects the copy. R1 later removed the
+       frozen flip set of the first fix.
+     - ``+test=flip``, ``+test=sustained``
+     - open
+   * - DR2
+     - A precoder burst in flight when the flip lands. With the bank chosen per beat the active word
+       is torn. With the bank latched and pending set again, the next slot flips back to a precoder
+       two slots old. Over the block this hits about 30 to 40 group-slots a second.
+     - high
+     - Bursts are staged and written whole in one cycle to the inactive bank, which sets pending. A
+       write that completes before the slot-starting RE arrives flips at that slot, a later one at
+       the next.
+     - ``+test=flip``
+     - open
+   * - DR3
+     - A 526-wire store port per slice, routed east-west to the spine in the 12 um channels. With the
+       crossing buses a channel needs 1,234 to 1,394 nets against 770 tracks (about 560 after the
+       router's layer adjustment), so the top cannot route.
+     - high
+     - The store port is 32 bits wide (24 beats a word, 3.1% duty, QR transfers overlapping its
+       compute). The crossing buses run in the ring of their row. A channel then carries 244 nets.
+     - *top global route*, *slice placement*
+     - open
+   * - DR4
+     - Top port registers near the clock root, balanced by delay cells against slices behind 570 um
+       of trunk. They match at the slow corner and are about 64 ps apart at the fast corner, because
+       delay cells speed up twice as much as wire, against a 40.7 ps window at sign-off.
+     - high
+     - Every top port register is clocked from taps after the split with matched wire, within 30 ps
+       of their mean at both corners.
+     - *top clock tree*
+     - open
+   * - DR5
+     - ``scan_en`` held at 1 in the shift mode. A clock gate whose SE is constant 1 passes no rising
+       edge in the timer, so gated registers get no shift hold repair, and a location-stitched hop
+       between gate domains at 60 ps skew misses hold by about 28 ps at the fast corner. A constant
+       in both modes also leaves the inserted enable untimed.
+     - high
+     - In the shift mode ``scan_en`` is a port with the shift budget. Only the functional mode holds
+       it at 0.
+     - *signoff timing, shift mode, fast corner*
+     - open
+   * - DR6
+     - A synchronous reset never reaches flops behind a closed clock gate. From an all-X start the
+       gate enable is X, so ``chs_tready`` and ``cw_valid`` stay X after any length of reset. From a
+       random start the ingest beat counter keeps its value and misparses the first packet.
+     - high
+     - Every clock gate is enabled during reset. The minimum reset length is 16 cycles, which covers
+       the reset and apply pipelines.
+     - ``+test=reset``
+     - open
+   * - DR7
+     - The kit's SRAM models OR each write into the old word, drive X while not enabled and wipe the
+       array on an unknown address. A precoder rewritten two slots later reads back as the OR of both,
+       so every run over several slots fails.
+     - high
+     - The project simulates both SRAMs with its own behavioural models under the macros' names.
+       Every SRAM address and write-enable source is reset.
+     - ``+test=store``, ``+test=flip``
+     - open
+   * - DR8
+     - At C = 2 the later beats of an RE add 3 cycles, not 1, so the apply latency is 11 against 10.
+     - medium
+     - Sum, round and saturate share one stage at every C, which gives 8 cycles at C = 4 and 10 at
+       C = 2.
+     - ``+test=sustained``, also on a copy built with ``COLUMNS = 2``
+     - open
+   * - DR9
+     - A codebook or schedule write and the read started by ``tmg_symbol`` need the same single-port
+       SRAM in one cycle, and the plan gave no winner, wait or data.
+     - medium
+     - The read wins and ingest holds its beat with ``chs_tready`` low. A codeword burst started in
+       cycle ``t`` uses every write accepted up to cycle ``t`` and none later.
+     - ``+test=beam``
+     - open
+   * - DR10
+     - A ``cfg_shift`` change between the phases of an RE gives chains 0 to 3 and 4 to 7 different
+       shifts. An enable or a reset release in mid-symbol counts the next RE as RE 0 and offsets
+       every later group.
+     - medium
+     - Enable and shift are shadowed and load with an honoured ``sym_first``. A disable lets the
+       symbol finish. After reset or an enable the slice discards REs up to one with ``sym_first``.
+     - ``+test=config``, ``+test=reset``
+     - open
+   * - DR11
+     - A missing ``tmg_slot`` drives the 14-entry schedule index to 14, an unknown codebook address,
+       which the kit model answers by wiping the codebook.
+     - low
+     - The schedule position wraps at 14.
+     - ``+test=beam``
+     - open
+   * - DR12
+     - ``tmg_symbol`` pulses fewer than 8 cycles apart overlap the 8 codeword beats.
+     - low
+     - A ``tmg_symbol`` while a burst is going out is ignored and does not move the position.
+     - ``+test=beam``
+     - open
+   * - DR13
+     - A zero or near-zero channel column asks for the reciprocal square root of zero, for which the
+       plan gave no result.
+     - low
+     - A column norm below 256 ends the job with an all-zero precoder, bit-exact in the model.
+     - ``+test=qr``
+     - open
+   * - R1
+     - With the flip set frozen at the group 0 fetch, a burst in flight then or started later leaves
+       its group out. A group whose precoder is written late in every slot, as happens when its
+       records arrive at a fixed offset, is left out every time and never flips.
+     - high
+     - No frozen set. Every pending group flips at the slot start, and a late write to group 0
+       updates its alternate copy.
+     - ``+test=flip``
+     - open
+   * - R2
+     - ``W = Q R^-H`` gives ``H^H W = I``, but a downlink precoder from uplink records needs
+       ``H^T W`` to be a real multiple of the identity. With complex channels the layers leak into
+       each other. Real test channels hide it.
+     - high
+     - ``W = conj(Q R^-H)``. The bench checks ``H^T W`` with complex channels, and the model is
+       bit-exact to the interface specification.
+     - ``+test=qr``
+     - open
+   * - R3
+     - A record waiting in the QR queue, or a job running on it, finished after a precoder load for
+       the same group and overwrote the loaded precoder with an older one.
+     - medium
+     - A precoder load clears the group's fresh bit and cancels its job if the result has not started
+       to be written, so only a record received after the load replaces it.
+     - ``+test=qr``
+     - open
+   * - R4
+     - After a reset in mid-packet, the rest of that packet's payload reached the parser as if it
+       were a header, and a payload beat could pass as a valid packet.
+     - medium
+     - After reset the ingest discards every beat up to and including the first ``chs_tlast``.
+     - ``+test=ingest``, ``+test=reset``
+     - open
