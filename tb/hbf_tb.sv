@@ -1,0 +1,1680 @@
+`timescale 1ns/1ps
+module hbf_tb;
+
+  import hbf_pkg::*;
+  import hbf_model_pkg::*;
+  import hbf_tb_pkg::*;
+
+  localparam int FIRST_BEAT = 6 + PHASES / 2;          // accepted RE to its chain_sel 0 beat
+  localparam int LAST_BEAT = 6 + PHASES;               // accepted RE to its chain_sel 1 beat
+  localparam int SYMBOL_CYCLES = RES_PER_SYMBOL * PHASES;
+  localparam int GROUP_CYCLES = RES_PER_GROUP * PHASES;
+  localparam int RESET_REACH = 4;                      // pin register and the 3-cycle reset pipeline
+  localparam int WAKE_CYCLES = 32;
+  localparam int LOAD_SPACING = 37;                    // last beats of back-to-back precoder loads
+  localparam int QR_BUDGET = 581;
+
+  // CLOCK AND PORTS
+  real                        period_ns;
+  logic                       clk_core;
+  logic                       rst_n;
+  logic                       scan_en;
+  logic [SCAN_PORTS-1:0]      scan_in;
+  logic [SCAN_PORTS-1:0]      scan_out;
+  logic [SLICES-1:0]          sym_valid;
+  logic [SLICES-1:0]          sym_ready;
+  logic [SLICES-1:0]          sym_first;
+  logic [SLICES-1:0]          sym_slot;
+  logic [SLICES*SYM_WORD-1:0] sym_data;
+  logic [SLICES-1:0]          chain_valid;
+  logic [SLICES-1:0]          chain_first;
+  logic [SLICES-1:0]          chain_sel;
+  logic [SLICES*CHAIN_WORD-1:0] chain_data;
+  logic                       chs_tvalid;
+  logic                       chs_tready;
+  logic [255:0]               chs_tdata;
+  logic                       chs_tlast;
+  logic                       cw_valid;
+  logic [2:0]                 cw_addr;
+  logic [CW_DATA-1:0]         cw_data;
+  logic                       tmg_slot;
+  logic                       tmg_symbol;
+
+  hbf_top dut (
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .sym_valid   (sym_valid),
+    .sym_ready   (sym_ready),
+    .sym_first   (sym_first),
+    .sym_slot    (sym_slot),
+    .sym_data    (sym_data),
+    .chain_valid (chain_valid),
+    .chain_first (chain_first),
+    .chain_sel   (chain_sel),
+    .chain_data  (chain_data),
+    .chs_tvalid  (chs_tvalid),
+    .chs_tready  (chs_tready),
+    .chs_tdata   (chs_tdata),
+    .chs_tlast   (chs_tlast),
+    .cw_valid    (cw_valid),
+    .cw_addr     (cw_addr),
+    .cw_data     (cw_data),
+    .tmg_slot    (tmg_slot),
+    .tmg_symbol  (tmg_symbol)
+  );
+
+  // BENCH STATE
+  typedef struct {
+    longint     due;
+    longint     accepted;
+    bit         sel;
+    bit         first;
+    symbols_t   x;
+    int         group;
+    int         serial;
+    longint     slot_start;
+    hbf_setting setting;
+  } expect_t;
+
+  hbf_top_model model;
+  string        test_name;
+  int           seed;
+  hbf_random    rng;
+  longint       cycle;
+  longint       max_cycles;
+  event         tick;
+  int           errors;
+  bit           finished;
+
+  // reset
+  bit           in_reset;
+  longint       reset_start;
+  longint       reset_end;
+  longint       reset_from;
+  longint       reset_to;
+
+  // west sources
+  symbol_plan_t plan [SLICES][$];
+  symbol_plan_t current [SLICES];
+  bit           source_active [SLICES];
+  int           next_re [SLICES];
+  int           source_wait [SLICES];
+  longint       offered_res [SLICES];
+  hbf_random    data_rng [SLICES];
+  logic [SLICES-1:0] re_taken;
+
+  // channel stream
+  hbf_packet    stream_queue[$];
+  hbf_packet    stream_packet;
+  int           stream_index;
+  bit           stream_taken;
+  hbf_random    stream_rng;
+  bit           check_beam_stalls;
+
+  // timing pulses
+  bit           slot_pulse [longint];
+  bit           symbol_pulse [longint];
+  longint       sequence_starts[$];
+
+  // east and codeword checks
+  expect_t      east [SLICES][$];
+  longint       last_ready [SLICES];
+  longint       last_accept [SLICES];
+  longint       symbol_begin [SLICES];
+  bit           source_gap [SLICES];
+  int           symbol_cycles_worst;
+  int           symbols_started [SLICES];
+  int           latency_worst;
+  longint       beats_checked;
+  longint       res_accepted;
+  longint       codeword_beats;
+  int           result_entry [SLICES][GROUPS];
+  longint       settle_deadline;
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+    if (errors == 40) begin
+      $display("further errors are counted only");
+    end
+  endfunction
+
+  function automatic void report();
+    $display("%s: %0d cycles, %0d REs accepted, %0d chain beats and %0d codeword beats checked",
+             test_name, cycle, res_accepted, beats_checked, codeword_beats);
+    if (errors == 0 && finished) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors + (finished ? 0 : 1));
+    end
+    $finish;
+  endfunction
+
+  // SAMPLING AND CHECKS
+  function automatic void start_reset();
+    model.reset();
+    for (int k = 0; k < SLICES; k++) begin
+      east[k] = {};
+      last_ready[k] = ALWAYS;
+      symbol_begin[k] = -1;
+    end
+    settle_deadline = 0;
+  endfunction
+
+  function automatic void check_reset_outputs();
+    if (sym_ready !== '0 || chs_tready !== 1'b0 || chain_valid !== '0 || chain_first !== '0 || chain_sel !== '0 ||
+        chain_data !== '0 || cw_valid !== 1'b0 || cw_addr !== '0 || cw_data !== '0 || scan_out !== '0) begin
+      fail($sformatf("outputs not zero %0d cycles into reset (sym_ready %b chs_tready %b chain_valid %b cw_valid %b)",
+                     cycle - reset_start, sym_ready, chs_tready, chain_valid, cw_valid));
+    end
+  endfunction
+
+  function automatic void stream_accepted();
+    stream_event_t result;
+    result = model.stream_beat(chs_tdata, chs_tlast, cycle);
+    if (result.kind == EVENT_RECORD) begin
+      result_entry[result.slice][result.index] = model.groups[result.slice][result.index].last_index();
+    end
+  endfunction
+
+  function automatic void check_ready(int k);
+    bit running;
+    running = model.slices[k].running();
+    if (sym_ready[k]) begin
+      if (cycle - last_ready[k] < PHASES) begin
+        fail($sformatf("slice %0d sym_ready again after %0d cycles", k, cycle - last_ready[k]));
+      end else if (running && cycle - last_ready[k] != PHASES) begin
+        fail($sformatf("slice %0d sym_ready after %0d cycles inside a symbol", k, cycle - last_ready[k]));
+      end
+      if (model.slices[k].state == hbf_slice_model::DISABLED && !model.regs.newest(0, cycle)[k] &&
+          !model.slices[k].trailing_ready(cycle)) begin
+        fail($sformatf("slice %0d sym_ready while disabled", k));
+      end
+      last_ready[k] = cycle;
+    end else if (running && cycle - last_ready[k] >= PHASES) begin
+      fail($sformatf("slice %0d sym_ready missing %0d cycles after the last inside a symbol", k, cycle - last_ready[k]));
+      last_ready[k] = cycle;
+    end
+  endfunction
+
+  function automatic void west_accepted(int k);
+    re_result_t result;
+    expect_t    beat;
+    result = model.slices[k].accept(model.regs, sym_first[k], sym_slot[k], cycle);
+    res_accepted++;
+    if (model.slices[k].accepted_disabled) begin
+      fail($sformatf("slice %0d took an RE while disabled", k));
+      model.slices[k].accepted_disabled = 0;
+    end
+    if (model.slices[k].enable_unsettled) begin
+      fail($sformatf("slice %0d: bench wrote the enable within %0d cycles of a sym_first", k, REGISTER_DELAY));
+      model.slices[k].enable_unsettled = 0;
+    end
+    if (!result.processed) begin
+      symbol_begin[k] = -1;
+      return;
+    end
+    if (result.symbol_start) begin
+      if (symbol_begin[k] >= 0 && !source_gap[k]) begin
+        if (cycle - symbol_begin[k] > symbol_cycles_worst) symbol_cycles_worst = int'(cycle - symbol_begin[k]);
+      end
+      symbol_begin[k] = cycle;
+      source_gap[k] = 0;
+      symbols_started[k]++;
+    end
+    beat.accepted = cycle;
+    beat.x = sym_data[SYM_WORD * k +: SYM_WORD];
+    beat.group = result.group;
+    beat.serial = result.serial;
+    beat.slot_start = result.slot_start;
+    beat.setting = result.setting;
+    beat.due = cycle + FIRST_BEAT;
+    beat.sel = 0;
+    beat.first = result.first;
+    east[k].push_back(beat);
+    beat.due = cycle + LAST_BEAT;
+    beat.sel = 1;
+    beat.first = 0;
+    east[k].push_back(beat);
+  endfunction
+
+  // Keeps every precoder and shift that explains the beat, so that a group holds one precoder for a
+  // whole slot and an RE one setting, whichever the rules left open.
+  function automatic void match_beat(int k, expect_t e, beat_t seen);
+    hbf_group_model group;
+    bit    keep_word[$];
+    bit    keep_shift[$];
+    int    survivors[$];
+    int    shifts[$];
+    bit    any;
+    group = model.groups[k][e.group];
+    group.enter_slot(e.serial, e.slot_start);
+    keep_word = {};
+    keep_shift = {};
+    foreach (group.candidates[a]) keep_word.push_back(0);
+    foreach (e.setting.shifts[b]) keep_shift.push_back(0);
+    any = 0;
+    foreach (group.candidates[a]) begin
+      foreach (e.setting.shifts[b]) begin
+        if (apply_beat(e.x, group.words[group.candidates[a]], e.setting.shifts[b], int'(e.sel)) === seen) begin
+          keep_word[a] = 1;
+          keep_shift[b] = 1;
+          any = 1;
+        end
+      end
+    end
+    if (!any) begin
+      if (group.candidates.size() == 0 || e.setting.shifts.size() == 0) begin
+        fail($sformatf("slice %0d group %0d has no precoder or shift left after an earlier mismatch", k, e.group));
+      end else begin
+        fail($sformatf("slice %0d RE accepted in cycle %0d group %0d chain_sel %0d: expected %h, seen %h (%0d precoders and %0d shifts possible)",
+                       k, e.accepted, e.group, e.sel,
+                       apply_beat(e.x, group.words[group.candidates[0]], e.setting.shifts[0], int'(e.sel)), seen,
+                       group.candidates.size(), e.setting.shifts.size()));
+      end
+      return;
+    end
+    survivors = {};
+    foreach (group.candidates[a]) if (keep_word[a]) survivors.push_back(group.candidates[a]);
+    group.candidates = survivors;
+    shifts = {};
+    foreach (e.setting.shifts[b]) if (keep_shift[b]) shifts.push_back(e.setting.shifts[b]);
+    e.setting.shifts = shifts;
+  endfunction
+
+  function automatic void check_east(int k);
+    expect_t e;
+    beat_t   seen;
+    seen = chain_data[CHAIN_WORD * k +: CHAIN_WORD];
+    while (east[k].size() > 0 && east[k][0].due < cycle) begin
+      e = east[k].pop_front();
+      fail($sformatf("slice %0d beat of the RE accepted in cycle %0d lost", k, e.accepted));
+    end
+    if (east[k].size() > 0 && east[k][0].due == cycle) begin
+      e = east[k].pop_front();
+      if (!chain_valid[k]) begin
+        fail($sformatf("slice %0d no beat (chain_sel %0d) for the RE accepted in cycle %0d", k, e.sel, e.accepted));
+        return;
+      end
+      beats_checked++;
+      if (chain_sel[k] !== e.sel || chain_first[k] !== e.first) begin
+        fail($sformatf("slice %0d RE accepted in cycle %0d: chain_sel %0d chain_first %0d, expected %0d %0d",
+                       k, e.accepted, chain_sel[k], chain_first[k], e.sel, e.first));
+      end
+      match_beat(k, e, seen);
+      if (e.sel && cycle - e.accepted > latency_worst) begin
+        latency_worst = int'(cycle - e.accepted);
+      end
+    end else if (chain_valid[k]) begin
+      fail($sformatf("slice %0d unexpected chain beat (chain_sel %0d)", k, chain_sel[k]));
+    end else if (chain_first[k] !== 1'b0 || seen !== '0) begin
+      fail($sformatf("slice %0d chain_first or chain_data not zero without chain_valid", k));
+    end
+  endfunction
+
+  function automatic void check_codewords();
+    bit known;
+    logic [2:0] address;
+    logic [63:0] data;
+    if (model.beam.beat_time.size() > 0 && model.beam.beat_time[0] == cycle) begin
+      void'(model.beam.beat_time.pop_front());
+      address = model.beam.beat_addr.pop_front();
+      data = model.beam.beat_data.pop_front();
+      known = model.beam.beat_known.pop_front();
+      codeword_beats++;
+      if (cw_valid !== 1'b1 || cw_addr !== address) begin
+        fail($sformatf("codeword beat %0d: cw_valid %0d cw_addr %0d", address, cw_valid, cw_addr));
+      end else if (known && cw_data !== data) begin
+        fail($sformatf("codeword beat %0d: expected %h, seen %h", address, data, cw_data));
+      end
+    end else if (cw_valid !== 1'b0 || cw_addr !== 3'd0 || cw_data !== '0) begin
+      fail($sformatf("codeword port not idle (cw_valid %0d cw_addr %0d)", cw_valid, cw_addr));
+    end
+  endfunction
+
+  // In a four-state simulator an unknown output would pass comparisons whose condition goes unknown.
+  // Codeword data is left to the codeword check, since it may come from an entry never written.
+  function automatic void check_known();
+    if ($isunknown({sym_ready, chs_tready, cw_valid, cw_addr, scan_out})) begin
+      fail($sformatf("a control output is unknown (sym_ready %b chs_tready %b cw_valid %b cw_addr %b)",
+                     sym_ready, chs_tready, cw_valid, cw_addr));
+    end
+    if ($isunknown({chain_valid, chain_first, chain_sel, chain_data})) begin
+      fail($sformatf("an east output is unknown (chain_valid %b chain_first %b chain_sel %b)",
+                     chain_valid, chain_first, chain_sel));
+    end
+  endfunction
+
+  function automatic void sample();
+    stream_taken = chs_tvalid & chs_tready;
+    re_taken = sym_valid & sym_ready;
+    if (reset_start > 0 && (rst_n || cycle >= reset_start + RESET_REACH)) begin
+      check_known();
+    end
+
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_start = cycle;
+        start_reset();
+      end
+      if (cycle >= reset_start + RESET_REACH) begin
+        check_reset_outputs();
+      end
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        reset_end = cycle;
+      end
+      if (stream_taken) begin
+        stream_accepted();
+      end
+      if (model.beam.timing(cycle, tmg_slot, tmg_symbol)) begin
+        sequence_starts.push_back(cycle);
+      end
+      for (int k = 0; k < SLICES; k++) begin
+        if (!sym_valid[k]) source_gap[k] = 1;
+        check_ready(k);
+        if (re_taken[k]) west_accepted(k);
+        check_east(k);
+      end
+      check_codewords();
+    end
+
+    // sources move on when their offer was taken, in reset too
+    if (stream_packet != null) begin
+      if (stream_taken) begin
+        stream_packet.accepted.push_back(cycle);
+        stream_index++;
+        if (stream_index == stream_packet.data.size()) begin
+          stream_packet.done = 1;
+          stream_packet = null;
+        end
+      end else if (chs_tvalid) begin
+        stream_packet.stalls++;
+        if (check_beam_stalls && stream_packet.beam_write && stream_packet.stalls > 2 && rst_n) begin
+          fail($sformatf("codebook or schedule beat held %0d cycles", stream_packet.stalls));
+        end
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      if (re_taken[k]) begin
+        last_accept[k] = cycle;
+        next_re[k]++;
+        if (next_re[k] == current[k].res) source_active[k] = 0;
+      end
+    end
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, max_cycles));
+      report();
+    end
+  endfunction
+
+  // DRIVERS
+  function automatic void drive_west(int k);
+    longint next_cycle;
+    int     n;
+    next_cycle = cycle + 1;
+    if (sym_valid[k] && !re_taken[k]) begin
+      return;
+    end
+    sym_valid[k] = 0;
+    sym_first[k] = 0;
+    sym_slot[k] = 0;
+    sym_data[SYM_WORD * k +: SYM_WORD] = '0;
+    if (!source_active[k] && plan[k].size() > 0) begin
+      current[k] = plan[k].pop_front();
+      source_active[k] = 1;
+      next_re[k] = 0;
+      source_wait[k] = current[k].gap;
+    end
+    if (!source_active[k]) begin
+      return;
+    end
+    if (source_wait[k] > 0) begin
+      source_wait[k]--;
+      return;
+    end
+    if (current[k].idle > 0 && data_rng[k].range(0, 99) < current[k].idle) begin
+      return;
+    end
+    n = next_re[k];
+    sym_valid[k] = 1;
+    sym_first[k] = (n == 0 && current[k].first) || n == current[k].stray_first;
+    sym_slot[k] = (n == 0 && current[k].first && current[k].slot) ||
+                  (n == current[k].stray_first && current[k].stray_slot);
+    if (current[k].data == DATA_VIRUS) begin
+      sym_data[SYM_WORD * k +: SYM_WORD] = virus_symbols(offered_res[k]);
+    end else begin
+      sym_data[SYM_WORD * k +: SYM_WORD] = random_symbols(data_rng[k]);
+    end
+    offered_res[k]++;
+  endfunction
+
+  function automatic void drive_stream();
+    longint next_cycle;
+    bit     last_beat;
+    next_cycle = cycle + 1;
+    if (chs_tvalid && !stream_taken) begin
+      return;
+    end
+    chs_tvalid = 0;
+    chs_tlast = 0;
+    chs_tdata = '0;
+    if (stream_packet == null && stream_queue.size() > 0 && stream_queue[0].start_at <= next_cycle) begin
+      stream_packet = stream_queue.pop_front();
+      stream_index = 0;
+    end
+    if (stream_packet == null) begin
+      return;
+    end
+    last_beat = stream_index == stream_packet.data.size() - 1;
+    if (last_beat && stream_packet.last_at > next_cycle) begin
+      return;
+    end
+    if (stream_packet.gaps > 0 && stream_rng.range(0, 99) < stream_packet.gaps) begin
+      return;
+    end
+    chs_tvalid = 1;
+    chs_tdata = stream_packet.data[stream_index];
+    chs_tlast = stream_packet.last[stream_index];
+  endfunction
+
+  function automatic void drive();
+    longint next_cycle;
+    next_cycle = cycle + 1;
+    rst_n = !(next_cycle >= reset_from && next_cycle < reset_to);
+    tmg_slot = slot_pulse.exists(next_cycle);
+    tmg_symbol = symbol_pulse.exists(next_cycle);
+    drive_stream();
+    for (int k = 0; k < SLICES; k++) begin
+      drive_west(k);
+    end
+  endfunction
+
+  // SEQUENCING
+  task automatic step(int n = 1);
+    repeat (n) @(tick);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(tick);
+  endtask
+
+  // Packets go out in the order of their start cycles.
+  function automatic hbf_packet send(hbf_packet p, longint start_at = 0, longint last_at = 0);
+    int position;
+    p.start_at = start_at;
+    p.last_at = last_at;
+    position = stream_queue.size();
+    while (position > 0 && stream_queue[position - 1].start_at > start_at) position--;
+    stream_queue.insert(position, p);
+    return p;
+  endfunction
+
+  // Places a packet so that its last beat is offered first in the given cycle.
+  function automatic hbf_packet send_ending(hbf_packet p, longint last_cycle);
+    return send(p, last_cycle - p.data.size() + 1, last_cycle);
+  endfunction
+
+  task automatic wait_sent(hbf_packet p, int limit = 20000);
+    longint give_up;
+    give_up = cycle + limit;
+    while (!p.done && cycle < give_up) @(tick);
+    if (!p.done) fail($sformatf("stream packet not taken within %0d cycles", limit));
+  endtask
+
+  task automatic drain_stream(int limit = 200000);
+    longint give_up;
+    give_up = cycle + limit;
+    while ((stream_queue.size() > 0 || stream_packet != null) && cycle < give_up) @(tick);
+    if (stream_queue.size() > 0 || stream_packet != null) fail("stream queue did not drain");
+  endtask
+
+  task automatic apply_reset(int length);
+    reset_from = cycle + 1;
+    reset_to = reset_from + length;
+    wait_until(reset_to);
+  endtask
+
+  function automatic void pulse_symbol(longint at);
+    symbol_pulse[at] = 1;
+  endfunction
+
+  function automatic void pulse_slot(longint at);
+    slot_pulse[at] = 1;
+  endfunction
+
+  function automatic void add_symbols(int k, int count, bit slot, data_kind_t kind = DATA_RANDOM, int gap = 0);
+    symbol_plan_t s;
+    for (int n = 0; n < count; n++) begin
+      s.res = RES_PER_SYMBOL;
+      s.first = 1;
+      s.slot = slot;
+      s.stray_first = -1;
+      s.stray_slot = 0;
+      s.data = kind;
+      s.gap = n == 0 ? gap : 0;
+      s.idle = 0;
+      plan[k].push_back(s);
+    end
+  endfunction
+
+  // Ends every source after the RE it offers now.
+  function automatic void stop_sources();
+    for (int k = 0; k < SLICES; k++) begin
+      plan[k] = {};
+      if (source_active[k]) begin
+        current[k].res = next_re[k] + (sym_valid[k] ? 1 : 0);
+        if (current[k].res == next_re[k]) source_active[k] = 0;
+      end
+    end
+  endfunction
+
+  function automatic longint slot_time(int k, int serial);
+    if (serial < 1 || serial > model.slices[k].slot_starts.size()) return -1;
+    return model.slices[k].slot_starts[serial - 1];
+  endfunction
+
+  task automatic wait_slot(int k, int serial, int limit = 400000);
+    longint give_up;
+    give_up = cycle + limit;
+    while (model.slices[k].slot_starts.size() < serial && cycle < give_up) @(tick);
+    if (model.slices[k].slot_starts.size() < serial) fail($sformatf("slice %0d never started slot %0d", k, serial));
+  endtask
+
+  // Clears the discard that follows a reset, then sets shifts and enables.
+  task automatic bring_up(logic [3:0] enables, logic [15:0] shifts);
+    hbf_packet p;
+    void'(send(register_packet(8'h7f, '0)));
+    void'(send(register_packet(REG_SHIFT, {16'h0, shifts})));
+    p = send(register_packet(REG_ENABLE, {28'h0, enables}));
+    wait_sent(p);
+    step(REGISTER_DELAY + 2);
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] value, longint at = 0);
+    hbf_packet p;
+    p = send(register_packet(address, value), at, at);
+    wait_sent(p);
+  endtask
+
+  // Requires every group to end on its newest precoder: every slot from the deadline on must use it.
+  function automatic void settle_all(longint deadline);
+    settle_deadline = deadline;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        model.groups[k][g].settle(deadline);
+      end
+    end
+  endfunction
+
+  // Waits for a slot that starts after the settling deadline in every slice, and for the end of its
+  // symbol.
+  task automatic wait_settled();
+    int serial [SLICES];
+    int symbols [SLICES];
+    longint give_up;
+    wait_until(settle_deadline);
+    for (int k = 0; k < SLICES; k++) begin
+      serial[k] = model.slices[k].serial + 1;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, serial[k]);
+      symbols[k] = symbols_started[k];
+    end
+    give_up = cycle + 4 * SYMBOL_CYCLES;
+    for (int k = 0; k < SLICES; k++) begin
+      while (symbols_started[k] == symbols[k] && (source_active[k] || plan[k].size() > 0) && cycle < give_up) @(tick);
+    end
+    step(LAST_BEAT);
+  endtask
+
+  // Cycle in which slice k will take RE 0 of the source's next symbol, with the source never empty.
+  function automatic longint next_symbol_start(int k);
+    return last_accept[k] + longint'(current[k].res - next_re[k] + 1) * PHASES;
+  endfunction
+
+  task automatic finish_test();
+    hbf_group_model group;
+    int late;
+    stop_sources();
+    step(LAST_BEAT + 8);
+    for (int k = 0; k < SLICES; k++) begin
+      if (east[k].size() > 0) fail($sformatf("slice %0d: %0d beats never came", k, east[k].size()));
+      for (int g = 0; g < GROUPS; g++) begin
+        model.groups[k][g].close_slot();
+      end
+    end
+    if (model.beam.beat_time.size() > 0) fail("codeword beats never came");
+    if (settle_deadline > 0) begin
+      late = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          group = model.groups[k][g];
+          if (group.words.size() < 2) continue;
+          if (group.seen_serial.size() == 0 || slot_time(k, group.seen_serial[$]) < settle_deadline) begin
+            late++;
+          end else if (group.seen_low[$] != group.last_index()) begin
+            fail($sformatf("slice %0d group %0d did not end on its newest precoder", k, g));
+          end
+        end
+      end
+      if (late > 0) fail($sformatf("%0d groups were not seen in a slot after the settling deadline", late));
+    end
+    finished = 1;
+  endtask
+
+  // Slice k's slot n of a run whose slots follow back to back from the first.
+  function automatic longint planned_slot(int k, int n);
+    return slot_time(k, 1) + longint'(n - 1) * SYMBOL_CYCLES;
+  endfunction
+
+  // TEST: SUSTAINED
+  task automatic test_sustained();
+    int symbols;
+    int order[$];
+    int block;
+    longint first_record;
+    hbf_packet record_sent [SLICES][GROUPS];
+    hbf_packet p;
+    longint best;
+    longint start;
+    int completed;
+    int waiting;
+    hbf_group_model group;
+
+    symbols = 64000 / SYMBOL_CYCLES + 2;
+    max_cycles = longint'(symbols + 2) * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, {4{4'd7}});
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, symbols, 1);
+    end
+
+    // Records of every group in the engine's order. All but the first block are preceded by loads,
+    // so that the apply works on full precoders while the records wait.
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        order.push_back(k * GROUPS + g);
+      end
+    end
+    block = 8;
+    for (int n = 0; n < order.size(); n += block) begin
+      if (n > 0) begin
+        for (int m = n; m < n + block && m < order.size(); m++) begin
+          void'(send(load_packet(order[m] / GROUPS, order[m] % GROUPS, random_word(rng, 2048))));
+        end
+      end
+      for (int m = n; m < n + block && m < order.size(); m++) begin
+        record_sent[order[m] / GROUPS][order[m] % GROUPS] =
+          send(record_packet(order[m] / GROUPS, order[m] % GROUPS, random_word(rng, 2048)));
+      end
+    end
+    wait_sent(record_sent[0][0]);
+    first_record = record_sent[0][0].last_time();
+    drain_stream();
+    wait_slot(0, symbols);
+    wait_slot(SLICES - 1, symbols);
+    while (source_active[0] || plan[0].size() > 0) step();
+    finish_test();
+
+    // Completions seen at each slot start: elapsed cycles from the first record over completed groups.
+    // A completion counts only from the slot start after it, so the figure never comes out low.
+    best = -1;
+    for (int n = 1; n <= symbols; n++) begin
+      start = 0;
+      completed = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        if (slot_time(k, n) > start) start = slot_time(k, n);
+        for (int g = 0; g < GROUPS; g++) begin
+          group = model.groups[k][g];
+          foreach (group.seen_serial[m]) begin
+            if (group.seen_serial[m] == n && result_entry[k][g] > 0 && group.seen_low[m] >= result_entry[k][g]) begin
+              completed++;
+            end
+          end
+        end
+      end
+      waiting = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (record_sent[k][g].last_time() >= 0 && record_sent[k][g].last_time() < start) waiting++;
+        end
+      end
+      waiting -= completed;
+      $display("slot %0d at cycle %0d: %0d precoders from records, %0d records waiting", n, start, completed, waiting);
+      if (completed >= 64 && waiting >= 2) begin
+        if (best < 0 || (start - first_record + completed - 1) / completed < best) begin
+          best = (start - first_record + completed - 1) / completed;
+        end
+      end
+    end
+    if (best < 0) begin
+      fail("fewer than 64 QR completions with records waiting");
+      best = cycle;
+    end
+    $display("FIGURE symbol_cycles %0d", symbol_cycles_worst);
+    $display("FIGURE qr_group_cycles %0d", best);
+    $display("FIGURE apply_latency_cycles %0d", latency_worst);
+    if (symbol_cycles_worst != SYMBOL_CYCLES) fail($sformatf("symbol took %0d cycles", symbol_cycles_worst));
+    if (latency_worst != LAST_BEAT) fail($sformatf("apply latency %0d cycles", latency_worst));
+  endtask
+
+  // TEST: VIRUS
+  task automatic test_virus();
+    localparam int WINDOW = 20000;
+    hbf_packet p;
+    longint window_start;
+    longint window_end;
+    int packets;
+    int loads_sent;
+    int records_sent;
+    int group_number;
+    int slice_number;
+
+    max_cycles = 60000 + 2 * WINDOW;
+    bring_up(4'hf, {4{4'd8}});
+    write_register(REG_EXERCISE, 32'h1);
+
+    // codebook entries whose bits all swap from one beam to the next
+    for (int e = 0; e < SCHEDULE_ENTRIES; e++) begin
+      for (int pol = 0; pol < 2; pol++) begin
+        void'(send(schedule_packet(pol, e, e)));
+        void'(send(codebook_packet(pol, e, (e + pol) % 2 ? {64{4'h5}} : {64{4'ha}})));
+      end
+    end
+
+    // every group on a full-scale precoder before the apply starts
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        p = send(load_packet(k, g, virus_word((g + k) % 2)));
+      end
+    end
+    wait_sent(p);
+    step(LOAD_DELAY);
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, WINDOW / SYMBOL_CYCLES + 2, 1, DATA_VIRUS);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 1);
+    end
+    window_start = cycle;
+    window_end = window_start + WINDOW;
+    $display("virus window: cycles %0d to %0d (%0.1f ns to %0.1f ns)", window_start, window_end,
+             real'(window_start) * period_ns, real'(window_end) * period_ns);
+    for (longint t = window_start + 2; t < window_end; t += SEQUENCE_CYCLES) begin
+      pulse_symbol(t);
+      if ((t - window_start) % (SEQUENCE_CYCLES * SCHEDULE_ENTRIES) == 2) pulse_slot(t);
+    end
+
+    // Loads keep the stream, ingest and store busy with the sign swapped on every round. Groups 60 to
+    // 65 take records instead, one packet in six, which is more than the QR engine can take.
+    packets = 0;
+    loads_sent = 0;
+    records_sent = 0;
+    while (cycle < window_end) begin
+      if (stream_queue.size() < 2) begin
+        if (packets % 6 == 5) begin
+          void'(send(record_packet(records_sent % SLICES, 60 + (records_sent / SLICES) % 6,
+                                   orthogonal_record(records_sent))));
+          records_sent++;
+        end else begin
+          slice_number = loads_sent % SLICES;
+          group_number = (loads_sent / SLICES) % 60;
+          void'(send(load_packet(slice_number, group_number,
+                                 virus_word((group_number + slice_number + 1 + loads_sent / (SLICES * 60)) % 2))));
+          loads_sent++;
+        end
+        packets++;
+      end
+      step();
+    end
+    $display("virus: %0d packets in the window, %0d of them records", packets, records_sent);
+    finish_test();
+  endtask
+
+  // TEST: RESET
+  task automatic test_reset();
+    hbf_packet p;
+    hbf_packet flush;
+    logic [255:0] payload [3];
+    longint taken_at;
+    longint reset_at;
+
+    max_cycles = 8 * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, {4{4'd6}});
+    for (int e = 0; e < SCHEDULE_ENTRIES; e++) begin
+      for (int pol = 0; pol < 2; pol++) begin
+        void'(send(schedule_packet(pol, e, 3 * e + pol)));
+        void'(send(codebook_packet(pol, 3 * e + pol, entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}))));
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      for (int g = 0; g < 4; g++) begin
+        void'(send(load_packet(k, g, random_word(rng, 2048))));
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, 40, 1);
+    end
+    wait_slot(0, 2);
+    step(700);
+
+    // RESET IN MID-PACKET, MID-SYMBOL, MID-SEQUENCE, WITH A QR JOB RUNNING
+    void'(send(record_packet(0, 10, random_word(rng, 2048))));
+    void'(send(record_packet(1, 11, random_word(rng, 2048))));
+    drain_stream();
+    step(100);
+    // The packet is cut before its last beat, which comes in the first cycle after reset. That beat
+    // and the one before look like headers; were the last parsed, the enable would rise.
+    reset_at = cycle + 40;
+    payload[0] = header(PKT_REGISTER, 0, 0, int'(REG_SHIFT), 32'hffff);
+    payload[1] = header(PKT_PRECODER, 1, 0, 3);
+    payload[2] = header(PKT_REGISTER, 0, 0, int'(REG_ENABLE), 32'hf);
+    p = new();
+    p.add(header(PKT_PRECODER, 0, 0, 2), 0);
+    p.add(payload[0], 0);
+    p.add(payload[1], 0);
+    p.add(payload[2], 1);
+    void'(send(p, 0, reset_at + RESET_MIN_CYCLES));
+    pulse_symbol(reset_at - 3);
+    wait_until(reset_at - 1);
+    if (p.accepted.size() != 3) fail("bench: the packet to cut was not under way");
+    apply_reset(RESET_MIN_CYCLES);
+    $display("reset 1 in cycles %0d to %0d, stream beat and REs offered in cycle %0d", reset_start, reset_end - 1, cycle);
+    if (!chs_tvalid || sym_valid != 4'hf) fail("no access offered in the first cycle after reset");
+    // a symbol pulse in the last cycle by which every port must take transfers again
+    pulse_symbol(reset_end + WAKE_CYCLES - 1);
+    wait_sent(p, WAKE_CYCLES + 4);
+    taken_at = p.last_time();
+    if (taken_at - reset_end >= WAKE_CYCLES) fail($sformatf("stream took its first beat %0d cycles after reset", taken_at - reset_end));
+    step(60);
+    if (model.slices[0].state != hbf_slice_model::DISABLED) fail("bench: slice model left the disabled state");
+
+    // codewords after reset: position 0 was taken by the pulse above, tables unknown
+    if (sequence_starts.size() == 0 || sequence_starts[$] != reset_end + WAKE_CYCLES - 1) begin
+      fail("no codeword sequence from a tmg_symbol 32 cycles after reset");
+    end
+    for (int pol = 0; pol < 2; pol++) begin
+      void'(send(schedule_packet(pol, 1, 200 + pol)));
+      void'(send(codebook_packet(pol, 200 + pol, entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}))));
+    end
+    drain_stream();
+    pulse_symbol(cycle + 2);
+    step(30);
+
+    // Slices pick up in mid-symbol and discard until sym_first. Every group is zero until loaded.
+    bring_up(4'hf, {4{4'd6}});
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 1);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      void'(send(load_packet(k, 1, random_word(rng, 2048))));
+      void'(send(load_packet(k, 64, random_word(rng, 2048))));
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 2);
+    end
+    step(GROUP_CYCLES * 3);
+
+    // RESET DURING A RECORD TRANSFER
+    p = send(record_packet(1, 20, random_word(rng, 2048)));
+    wait_sent(p);
+    step(2);
+    flush = send(register_packet(8'h7f, '0), cycle + RESET_MIN_CYCLES + 1);
+    apply_reset(RESET_MIN_CYCLES);
+    $display("reset 2 in cycles %0d to %0d", reset_start, reset_end - 1);
+    wait_sent(flush, WAKE_CYCLES + 2);
+    if (flush.accepted[0] - reset_end >= WAKE_CYCLES) fail("stream not ready within 32 cycles of reset");
+    bring_up(4'hf, {4{4'd5}});
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 1);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      void'(send(load_packet(k, 0, random_word(rng, 2048))));
+      void'(send(load_packet(k, 65, random_word(rng, 2048))));
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 2);
+    end
+    step(SYMBOL_CYCLES);
+    finish_test();
+  endtask
+
+  // TEST: FLIP
+  task automatic test_flip();
+    localparam int PER_WINDOW = 6;
+    localparam int FIRST_OFFSET = -100;
+    localparam int LAST_OFFSET = 120;
+    localparam int LATE_GROUP = 64;
+    localparam int LATER_GROUP = 33;
+    localparam int SWEEP_SLICES = SLICES - 1;
+    int windows;
+    int slots;
+    int stagger;
+    int window;
+    int offsets_needed;
+    longint s;
+    hbf_packet sweep[$];
+    int sweep_slice[$];
+    int sweep_slot[$];
+    word_t planned_words[$];             // for groups 0, 1 and 65, by ((slot * SLICES) + slice) * 3 + group
+    int edge_groups[3];
+    int late_groups[2];
+    bit covered[int];
+    int missing;
+    hbf_group_model group;
+    int low;
+    int previous_high;
+    int previous_serial;
+
+    edge_groups = '{0, 1, GROUPS - 1};
+    late_groups = '{LATE_GROUP, LATER_GROUP};
+    offsets_needed = LAST_OFFSET - FIRST_OFFSET + 1;
+    windows = LOAD_SPACING;              // one for each first offset, reaching -100 to 121
+    slots = (windows + SWEEP_SLICES - 1) / SWEEP_SLICES + 3;
+    stagger = SYMBOL_CYCLES / SLICES;
+    max_cycles = longint'(slots + 3) * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, {4{4'd7}});
+
+    for (int k = 0; k < SLICES; k++) begin
+      for (int d = 0; d < 3; d++) begin
+        planned_words.push_back(random_word(rng, 2048));
+        void'(send(load_packet(k, edge_groups[d], planned_words[planned_words.size() - 1])));
+      end
+    end
+    drain_stream();
+    step(LOAD_DELAY);
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, slots, 1, DATA_RANDOM, k * stagger);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 1);
+    end
+
+    // Slot n + 1 of slice k starts at s. Before it every slice gets new precoders for groups 0, 1 and 65
+    // in good time. Slices 0 to 2 sweep: six loads 37 cycles apart around s, moved by one cycle from
+    // window to window, half of them behind an earlier load still pending at s. Slice 3 gets a late
+    // precoder for group 64, in flight when group 0 of the next symbol is fetched, and one for group 33
+    // that starts after that.
+    window = 0;
+    for (int n = 1; n < slots - 1; n++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        s = planned_slot(k, n + 1);
+        for (int d = 0; d < 3; d++) begin
+          planned_words.push_back(random_word(rng, 2048));
+          void'(send_ending(load_packet(k, edge_groups[d], planned_words[planned_words.size() - 1]),
+                            s - 700 + LOAD_SPACING * d));
+        end
+        if (k == SWEEP_SLICES) begin
+          void'(send_ending(load_packet(k, LATE_GROUP, random_word(rng, 2048)), s - 105));
+          void'(send_ending(load_packet(k, LATER_GROUP, random_word(rng, 2048)), s - 60));
+        end else if (window < windows) begin
+          for (int j = 0; j < PER_WINDOW; j++) begin
+            int group_number;
+            group_number = 2 + (window * PER_WINDOW + j) % (LATE_GROUP - 2);
+            if ((window + j) % 2 == 1) begin
+              void'(send_ending(load_packet(k, group_number, random_word(rng, 2048)), s - 1000 - LOAD_SPACING * j));
+            end
+            sweep.push_back(send_ending(load_packet(k, group_number, random_word(rng, 2048)),
+                                        s + FIRST_OFFSET + window % LOAD_SPACING + LOAD_SPACING * j));
+            sweep_slice.push_back(k);
+            sweep_slot.push_back(n + 1);
+          end
+          window++;
+        end
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, slots);
+    end
+    step(GROUP_CYCLES * 2);
+    finish_test();
+
+    // offsets reached by the sweep, from the cycles that were really accepted
+    foreach (sweep[m]) begin
+      s = slot_time(sweep_slice[m], sweep_slot[m]);
+      if (sweep[m].last_time() >= 0 && s >= 0) covered[int'(sweep[m].last_time() - s)] = 1;
+    end
+    missing = 0;
+    for (int o = FIRST_OFFSET; o <= LAST_OFFSET; o++) begin
+      if (!covered.exists(o)) missing++;
+    end
+    $display("flip sweep: %0d loads, %0d of the offsets %0d to %0d reached", sweep.size(),
+             offsets_needed - missing, FIRST_OFFSET, LAST_OFFSET);
+    if (missing > 0) fail($sformatf("%0d sweep offsets not reached", missing));
+
+    // groups 0, 1 and 65 on their own new precoder in every slot
+    for (int k = 0; k < SLICES; k++) begin
+      for (int d = 0; d < 3; d++) begin
+        group = model.groups[k][edge_groups[d]];
+        for (int n = 1; n < slots - 1; n++) begin
+          low = -1;
+          foreach (group.seen_serial[m]) if (group.seen_serial[m] == n + 1) low = group.seen_low[m];
+          if (low < 0) fail($sformatf("slice %0d group %0d not seen in slot %0d", k, edge_groups[d], n + 1));
+          else if (group.words[low] != planned_words[(n * SLICES + k) * 3 + d]) begin
+            fail($sformatf("slice %0d group %0d slot %0d not on the precoder loaded for it", k, edge_groups[d], n + 1));
+          end
+        end
+      end
+    end
+
+    // the late groups move on at every slot start
+    foreach (late_groups[l]) begin
+      group = model.groups[SWEEP_SLICES][late_groups[l]];
+      previous_serial = -1;
+      foreach (group.seen_serial[m]) begin
+        if (group.seen_serial[m] >= 3 && previous_serial == group.seen_serial[m] - 1 && group.seen_low[m] <= previous_high) begin
+          fail($sformatf("slice %0d group %0d kept its precoder at slot %0d", SWEEP_SLICES, late_groups[l], group.seen_serial[m]));
+        end
+        previous_serial = group.seen_serial[m];
+        previous_high = group.seen_high[m];
+      end
+    end
+    $display("flip: worst symbol %0d cycles, worst apply latency %0d cycles", symbol_cycles_worst, latency_worst);
+    if (symbol_cycles_worst != SYMBOL_CYCLES) fail($sformatf("symbol took %0d cycles", symbol_cycles_worst));
+    if (latency_worst != LAST_BEAT) fail($sformatf("apply latency %0d cycles", latency_worst));
+  endtask
+
+  // TEST: CONFIG
+  // Cycle of a write at the given cycle offset from the cadence of slice k, at or after the cycle.
+  function automatic longint at_offset(longint at, int k, int offset);
+    int phase;
+    phase = int'((at - last_ready[k]) % PHASES);
+    return at + (PHASES + offset - phase) % PHASES;
+  endfunction
+
+  task automatic test_config();
+    int delay [SLICES];
+    symbol_plan_t s;
+    longint at;
+    longint start;
+
+    max_cycles = 9 * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, 16'h3579);
+    for (int k = 0; k < SLICES; k++) begin
+      for (int g = 0; g < 8; g++) begin
+        void'(send(load_packet(k, g, random_word(rng, 2048))));
+        void'(send(load_packet(k, 30 + g, random_word(rng, 2048))));
+      end
+    end
+    drain_stream();
+    step(LOAD_DELAY);
+
+    // Symbols 0 to 5. Slices 0 and 2 see a stray sym_first with sym_slot in symbol 1 and are disabled
+    // for symbol 3. Slices 1 and 3 are disabled for symbol 2 and run symbol 4 unmarked. No disabling
+    // RE carries sym_slot.
+    delay = '{0, 3, 8, 13};
+    for (int k = 0; k < SLICES; k++) begin
+      for (int n = 0; n < 6; n++) begin
+        s.res = RES_PER_SYMBOL;
+        s.first = !(n == 4 && k % 2 == 1);
+        s.slot = n == 0 || n == 5 || (n == 4 && k % 2 == 0) || (n == 3 && k % 2 == 1);
+        s.stray_first = (n == 1 && k % 2 == 0) ? 1000 : -1;
+        s.stray_slot = 1;
+        s.data = DATA_RANDOM;
+        s.gap = n == 0 ? delay[k] : 0;
+        s.idle = 0;
+        plan[k].push_back(s);
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 1);
+    end
+    start = slot_time(0, 1);
+
+    // SYMBOLS 0 AND 1
+    // Group 30 of slices 0 and 2 stays pending across the stray sym_slot and flips at the next slot.
+    for (int k = 0; k < SLICES; k += 2) begin
+      void'(send(load_packet(k, 30, random_word(rng, 2048)), slot_time(k, 1) + 500));
+    end
+    // shift writes in mid-symbol at every cycle offset of an RE
+    for (int j = 0; j < 4 * PHASES; j++) begin
+      void'(send(register_packet(REG_SHIFT, {16'h0, 16'(rng.next())}), start + SYMBOL_CYCLES + 2500 + 45 * j));
+    end
+    // disable slices 1 and 3 at offset 0 of slice 1, then new shifts exactly 8 cycles before slice 0's
+    // next sym_first
+    wait_until(start + SYMBOL_CYCLES + 3100);
+    at = at_offset(cycle + 100, 1, 0);
+    void'(send(register_packet(REG_ENABLE, 32'h5), at, at));
+    at = slot_time(0, 1) + 2 * SYMBOL_CYCLES - REGISTER_DELAY;
+    void'(send(register_packet(REG_SHIFT, {16'h0, 16'h8a4c}), at, at));
+    wait_until(start + 2 * SYMBOL_CYCLES + 100);
+
+    // SYMBOL 2
+    // enable again at offset 1 of slice 0, disable slices 0 and 2 at offset 1 of slice 0
+    at = at_offset(cycle + 1500, 0, 1);
+    void'(send(register_packet(REG_ENABLE, 32'hf), at, at));
+    at = at_offset(cycle + 2600, 0, 1);
+    void'(send(register_packet(REG_ENABLE, 32'ha), at, at));
+    // a shift write 7 cycles before slice 1 resumes, which it may see or not
+    wait_until(cycle + 1600);
+    if (model.slices[1].state != hbf_slice_model::WAITING) fail("slice 1 did not resume after the enable");
+    at = next_symbol_start(1) - REGISTER_DELAY + 1;
+    void'(send(register_packet(REG_SHIFT, {16'h0, 16'h6b2e}), at, at));
+
+    // SYMBOL 3 OF SLICES 1 AND 3
+    // enable slices 0 and 2 at offset 0 of slice 1; group 3 of slices 1 and 3 gets a load and the
+    // shift a new value, both of which their unmarked symbol 4 must leave alone
+    wait_slot(1, 2);
+    wait_slot(3, 2);
+    at = at_offset(cycle + 300, 1, 0);
+    void'(send(register_packet(REG_ENABLE, 32'hf), at, at));
+    for (int k = 1; k < SLICES; k += 2) begin
+      void'(send(load_packet(k, 3, random_word(rng, 2048)), cycle + 600));
+    end
+    void'(send(register_packet(REG_SHIFT, {16'h0, 16'h2d1f}), cycle + 2000, cycle + 2000));
+    wait_slot(1, 3);
+    wait_slot(3, 3);
+    wait_slot(0, 2);
+    wait_slot(2, 2);
+    wait_until(slot_time(0, 2) + 32 * GROUP_CYCLES);
+    wait_until(slot_time(1, 3) + 5 * GROUP_CYCLES);
+    finish_test();
+  endtask
+
+  // TEST: BEAM
+  task automatic test_beam();
+    hbf_packet p;
+    longint t;
+    int entry;
+    int beams [2][SCHEDULE_ENTRIES];
+
+    max_cycles = 30000;
+    bring_up(4'h0, 16'h0);
+    check_beam_stalls = 1;
+    for (int e = 0; e < SCHEDULE_ENTRIES; e++) begin
+      for (int pol = 0; pol < 2; pol++) begin
+        beams[pol][e] = rng.range(0, BEAMS - 1);
+        void'(send(schedule_packet(pol, e, beams[pol][e])));
+        void'(send(codebook_packet(pol, beams[pol][e], entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}))));
+      end
+    end
+    void'(send(codebook_packet(0, 255, entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}))));
+    drain_stream();
+
+    // no tmg_slot for 20 symbols: the position wraps at 14
+    pulse_slot(cycle + 5);
+    for (int n = 0; n < 20; n++) begin
+      pulse_symbol(cycle + 10 + 20 * n);
+    end
+    step(20 * 20 + 30);
+
+    // pulses 3, 13 and 14 cycles after an accepted one, and tmg_slot inside a sequence and with a pulse
+    t = cycle + 10;
+    pulse_symbol(t);
+    pulse_symbol(t + 3);
+    pulse_symbol(t + 13);
+    pulse_symbol(t + 14);
+    pulse_slot(t + 20);
+    pulse_symbol(t + 40);
+    pulse_slot(t + 60);
+    pulse_symbol(t + 60);
+    pulse_symbol(t + 62);
+    step(120);
+
+    // Writes around the read: payload accepted 2 cycles before to 2 after the pulse, to the beam being
+    // read and to another, in the codebook and in the schedule.
+    for (int d = -2; d <= 2; d++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        pulse_slot(cycle + 3);
+        step(10);
+        t = cycle + 20;
+        entry = 0;
+        case (variant)
+          0: p = codebook_packet(d & 1, beams[d & 1][entry], entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}));
+          1: p = codebook_packet(d & 1, 255, entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}));
+          2: p = schedule_packet(d & 1, entry, 255);
+          default: p = schedule_packet(d & 1, 5, 255);
+        endcase
+        void'(send_ending(p, t + d));
+        pulse_symbol(t);
+        pulse_symbol(t + 20);
+        step(60);
+        // put the entry back
+        if (variant == 2) void'(send(schedule_packet(d & 1, entry, beams[d & 1][entry])));
+        drain_stream();
+      end
+    end
+    check_beam_stalls = 0;
+    finish_test();
+    $display("beam: %0d codeword sequences", sequence_starts.size());
+  endtask
+
+  // TEST: QR
+  task automatic test_qr();
+    word_t h;
+    word_t c;
+    word_t loaded;
+    cplx_t value;
+    real alpha;
+    real deviation;
+    int slices_used [8];
+    int groups_used [8];
+    hbf_packet p;
+    longint last_record;
+    int jobs;
+    bit over;
+
+    max_cycles = 7 * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, {4{4'd7}});
+    void'(send(load_packet(0, 5, random_word(rng, 2048))));
+    void'(send(load_packet(1, 7, random_word(rng, 2048))));
+    drain_stream();
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, 6, 1);
+    end
+    wait_slot(0, 1);
+    wait_slot(SLICES - 1, 1);
+    jobs = 0;
+
+    // a zero column, and two equal columns, replacing loaded precoders with all-zero ones
+    h = random_word(rng, 2048);
+    for (int i = 0; i < CHAINS; i++) h = with_element(h, i, 2, 0, 0);
+    void'(send(record_packet(0, 5, h)));
+    h = random_word(rng, 2048);
+    for (int i = 0; i < CHAINS; i++) begin
+      value = element(h, i, 1);
+      h = with_element(h, i, 3, value.re, value.im);
+    end
+    void'(send(record_packet(1, 7, h)));
+    jobs += 2;
+
+    // random complex channels, bit-exact through the samples and close to the conjugate rule
+    slices_used = '{0, 1, 2, 3, 2, 3, 0, 1};
+    groups_used = '{20, 33, 44, 55, 0, 65, 40, 41};
+    for (int n = 0; n < 8; n++) begin
+      h = random_word(rng, n < 4 ? 2048 : 700);
+      c = qr_job(h, over);
+      deviation = identity_error(h, c, alpha);
+      if (deviation > 0.02) fail($sformatf("record %0d: H^T C is %f away from %f I", n, deviation, alpha));
+      void'(send(record_packet(slices_used[n], groups_used[n], h)));
+      jobs++;
+    end
+
+    // a record followed at once by a load keeps the load; a record after a load replaces it
+    void'(send(record_packet(2, 9, random_word(rng, 2048))));
+    loaded = random_word(rng, 2048);
+    void'(send(load_packet(2, 9, loaded)));
+    void'(send(load_packet(3, 11, random_word(rng, 2048))));
+    p = send(record_packet(3, 11, random_word(rng, 2048)), cycle + 400);
+    jobs += 2;
+    wait_sent(p);
+    last_record = p.last_time();
+    drain_stream();
+
+    if (model.groups[0][5].words[model.groups[0][5].last_index()] != '0 ||
+        model.groups[1][7].words[model.groups[1][7].last_index()] != '0) begin
+      fail("model: a rank-deficient record gave a nonzero precoder");
+    end
+    if (model.norms_over_range > 0) fail("model: a column norm beyond the stated range");
+
+    // Every job done well inside twice the budget; then every group must show its newest precoder.
+    settle_all(last_record + longint'(2 * QR_BUDGET) * (jobs + 1));
+    wait_settled();
+    finish_test();
+    if (model.groups[2][9].words[model.groups[2][9].last_index()] != loaded) fail("bench: group 9 bookkeeping");
+  endtask
+
+  // TEST: INGEST
+  task automatic test_ingest();
+    hbf_packet p;
+    logic [255:0] trap;
+    logic [255:0] beat;
+    word_t w;
+    int dropped_before;
+    int expected_drops;
+    int bad_types [4];
+    int bad_groups [4];
+    int bad_entries [3];
+    int unused [4];
+
+    max_cycles = 7 * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, {4{4'd7}});
+    for (int k = 0; k < SLICES; k++) begin
+      for (int g = 0; g < 8; g++) begin
+        void'(send(load_packet(k, g, random_word(rng, 2048))));
+      end
+    end
+    for (int e = 0; e < SCHEDULE_ENTRIES; e++) begin
+      for (int pol = 0; pol < 2; pol++) begin
+        void'(send(schedule_packet(pol, e, e + 16 * pol)));
+        void'(send(codebook_packet(pol, e + 16 * pol, entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}))));
+      end
+    end
+    drain_stream();
+    step(LOAD_DELAY);
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, 5, 1);
+    end
+    wait_slot(0, 1);
+    wait_slot(SLICES - 1, 1);
+    for (int n = 0; n < 40; n++) begin
+      pulse_symbol(cycle + 100 + 400 * n);
+      if (n % 14 == 0) pulse_slot(cycle + 99 + 400 * n);
+    end
+
+    // MALFORMED PACKETS
+    // Each ends in a beat that would disable every slice if it were taken as a register write, and the
+    // beats before it look like headers too.
+    trap = header(PKT_REGISTER, 0, 0, int'(REG_ENABLE), 32'h0);
+    beat = header(PKT_REGISTER, 0, 0, int'(REG_SHIFT), 32'hffff);
+    dropped_before = model.ingest.dropped;
+    expected_drops = 0;
+    w = random_word(rng, 2048);
+    bad_types = '{0, 6, 7, 15};
+    bad_groups = '{66, 127, 133, 255};
+    bad_entries = '{14, 15, 142};
+    unused = '{3, 16, 128, 255};
+    // bad types
+    foreach (bad_types[n]) begin
+      p = new();
+      p.add(header(4'(bad_types[n]), 1, 0, 5), 0);
+      p.add(beat, 0);
+      p.add(beat, 0);
+      p.add(trap, 1);
+      void'(send(p));
+      expected_drops++;
+    end
+    // indices out of range, 133 aliasing group 5 in seven bits
+    foreach (bad_groups[n]) begin
+      p = record_packet(1, bad_groups[n], w);
+      p.data[2] = trap;
+      void'(send(p));
+      p = load_packet(2, bad_groups[n], w);
+      p.data[2] = trap;
+      void'(send(p));
+      expected_drops += 2;
+    end
+    foreach (bad_entries[n]) begin
+      p = schedule_packet(0, bad_entries[n], 250);
+      p.data[1] = trap;
+      void'(send(p));
+      expected_drops++;
+    end
+    // early tlast
+    p = new();
+    p.add(header(PKT_RECORD, 3, 0, 5), 1);
+    void'(send(p));
+    p = new();
+    p.add(header(PKT_PRECODER, 3, 0, 6), 0);
+    p.add(trap, 1);
+    void'(send(p));
+    p = new();
+    p.add(header(PKT_PRECODER, 3, 0, 6), 0);
+    p.add(beat, 0);
+    p.add(trap, 1);
+    void'(send(p));
+    p = new();
+    p.add(header(PKT_CODEBOOK, 0, 1, 3 + 16), 1);
+    void'(send(p));
+    p = new();
+    p.add(header(PKT_SCHEDULE, 0, 0, 2), 1);
+    void'(send(p));
+    expected_drops += 5;
+    // missing tlast, then a trap beat carrying it
+    p = load_packet(0, 4, w);
+    p.last[3] = 0;
+    p.add(trap, 1);
+    void'(send(p));
+    p = codebook_packet(1, 17, entry_t'(w[255:0]));
+    p.last[1] = 0;
+    p.add(beat, 0);
+    p.add(trap, 1);
+    void'(send(p));
+    // payload after a register write
+    p = new();
+    p.add(header(PKT_REGISTER, 0, 0, int'(REG_SHIFT), 32'hffff), 0);
+    p.add(trap, 1);
+    void'(send(p));
+    expected_drops += 3;
+    // register writes to unused addresses
+    foreach (unused[n]) begin
+      void'(send(register_packet(8'(unused[n]), 32'h0)));
+      expected_drops++;
+    end
+    drain_stream();
+    if (model.ingest.dropped - dropped_before != expected_drops) begin
+      fail($sformatf("bench: model dropped %0d packets, %0d sent malformed", model.ingest.dropped - dropped_before, expected_drops));
+    end
+
+    // GOOD PACKETS OF EVERY TYPE
+    void'(send(record_packet(2, 20, random_word(rng, 2048))));
+    void'(send(load_packet(1, 5, random_word(rng, 2048))));
+    void'(send(codebook_packet(1, 2 + 16, entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}))));
+    void'(send(schedule_packet(0, 2, 9)));
+    void'(send(codebook_packet(0, 9, entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}))));
+    // a load whose beats come with gaps
+    p = load_packet(3, 6, random_word(rng, 2048));
+    p.last_at = 0;
+    void'(send(p));
+    wait_sent(p);
+    p = new();
+    w = random_word(rng, 2048);
+    p.add(header(PKT_PRECODER, 0, 0, 7), 0);
+    void'(send(p, cycle + 2));
+    wait_sent(p);
+    for (int b = 0; b < 3; b++) begin
+      hbf_packet part;
+      part = new();
+      part.add(w[256 * b +: 256], b == 2);
+      void'(send(part, cycle + 3 + 2 * b));
+      wait_sent(part);
+    end
+    void'(send(register_packet(REG_SHIFT, {16'h0, 16'h6789})));
+    drain_stream();
+    settle_all(cycle + 4 * QR_BUDGET);
+    wait_settled();
+    finish_test();
+  endtask
+
+  // TEST: STORE
+  task automatic test_store();
+    word_t first_words [SLICES][3];
+
+    max_cycles = 7 * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, {4{4'd7}});
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, 5, 1);
+    end
+    wait_slot(0, 1);
+    wait_slot(SLICES - 1, 1);
+
+    // Group 10 is loaded in three slots in a row, the third time with the complement of the first, into
+    // the bank that held the first. Group 20 is loaded in the first slot and again two slots later.
+    // Groups 40 to 65 are never loaded.
+    for (int k = 0; k < SLICES; k++) begin
+      first_words[k][0] = random_word(rng, 2048);
+      first_words[k][1] = random_word(rng, 2048);
+      void'(send(load_packet(k, 10, first_words[k][0])));
+      void'(send(load_packet(k, 20, first_words[k][1])));
+      void'(send(load_packet(k, 0, first_words[k][1])));
+    end
+    wait_slot(0, 2);
+    wait_slot(SLICES - 1, 2);
+    for (int k = 0; k < SLICES; k++) begin
+      void'(send(load_packet(k, 10, random_word(rng, 2048))));
+    end
+    wait_slot(0, 3);
+    wait_slot(SLICES - 1, 3);
+    for (int k = 0; k < SLICES; k++) begin
+      void'(send(load_packet(k, 10, ~first_words[k][0])));
+      void'(send(load_packet(k, 20, ~first_words[k][1])));
+      void'(send(load_packet(k, 0, ~first_words[k][1])));
+    end
+    drain_stream();
+    settle_all(cycle + LOAD_DELAY);
+    wait_slot(0, 4);
+    wait_slot(SLICES - 1, 4);
+    step(GROUP_CYCLES * 22 + LAST_BEAT);
+    finish_test();
+  endtask
+
+  // TEST: RANDOM
+  // Mixed traffic from the seed: sources with idle cycles, packets of every kind with gaps inside,
+  // shift writes at any time, and timing pulses closer together than a codeword sequence.
+  task automatic test_random();
+    localparam int TRAFFIC_SYMBOLS = 4;
+    symbol_plan_t s;
+    hbf_packet p;
+    longint stop_at;
+    longint next_record;
+    longint last_record;
+    int choice;
+
+    max_cycles = 14 * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, 16'(rng.next()) | 16'h4444);
+    for (int n = 0; n < 60; n++) begin
+      void'(send(load_packet(rng.range(0, SLICES - 1), rng.range(0, GROUPS - 1), random_word(rng, 2048))));
+    end
+    for (int e = 0; e < SCHEDULE_ENTRIES; e++) begin
+      for (int pol = 0; pol < 2; pol++) begin
+        void'(send(schedule_packet(pol, e, rng.range(0, BEAMS - 1))));
+      end
+    end
+    for (int b = 0; b < BEAMS; b += 3) begin
+      void'(send(codebook_packet(b % 2, b, entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}))));
+    end
+    drain_stream();
+    for (int k = 0; k < SLICES; k++) begin
+      for (int n = 0; n < TRAFFIC_SYMBOLS + 6; n++) begin
+        s.res = RES_PER_SYMBOL;
+        s.first = 1;
+        s.slot = n == 0 || rng.range(0, 2) > 0;
+        s.stray_first = -1;
+        s.stray_slot = 0;
+        s.data = DATA_RANDOM;
+        s.gap = rng.range(0, 300);
+        s.idle = rng.range(0, 40);
+        plan[k].push_back(s);
+      end
+    end
+
+    // records no faster than the engine takes them, so that the backlog stays short
+    stop_at = cycle + TRAFFIC_SYMBOLS * SYMBOL_CYCLES;
+    next_record = cycle + 500;
+    last_record = cycle;
+    while (cycle < stop_at) begin
+      if (stream_queue.size() == 0 && stream_packet == null && rng.range(0, 99) < 8) begin
+        choice = rng.range(0, 9);
+        if (cycle >= next_record) begin
+          p = record_packet(rng.range(0, SLICES - 1), rng.range(0, GROUPS - 1), random_word(rng, rng.range(1, 8) * 256));
+          next_record = cycle + 2 * QR_BUDGET;
+        end else if (choice < 5) begin
+          p = load_packet(rng.range(0, SLICES - 1), rng.range(0, GROUPS - 1), random_word(rng, 2048));
+        end else if (choice == 5) begin
+          p = codebook_packet(rng.range(0, 1), rng.range(0, BEAMS - 1), entry_t'({rng.next(), rng.next(), rng.next(), rng.next()}));
+        end else if (choice == 6) begin
+          p = schedule_packet(rng.range(0, 1), rng.range(0, SCHEDULE_ENTRIES - 1), rng.range(0, BEAMS - 1));
+        end else if (choice == 7) begin
+          p = register_packet(REG_SHIFT, {16'h0, 16'(rng.next())});
+        end else begin
+          p = register_packet(8'(rng.range(3, 255)), 32'(rng.next()));
+        end
+        p.gaps = rng.range(0, 1) * rng.range(0, 50);
+        void'(send(p));
+        if (p.data[0][3:0] == PKT_RECORD) last_record = cycle;
+      end
+      if (rng.range(0, 999) < 15) pulse_symbol(cycle + 2);
+      if (rng.range(0, 9999) < 5) pulse_slot(cycle + 2);
+      step();
+    end
+    drain_stream();
+    settle_all(last_record + 4 * QR_BUDGET);
+    wait_settled();
+    finish_test();
+  endtask
+
+  // MAIN
+  initial begin
+    period_ns = 0.8138;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("no +period_ns given, running at %f ns", period_ns);
+    end
+    clk_core = 0;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    sym_valid = '0;
+    sym_first = '0;
+    sym_slot = '0;
+    sym_data = '0;
+    chs_tvalid = 0;
+    chs_tdata = '0;
+    chs_tlast = 0;
+    tmg_slot = 0;
+    tmg_symbol = 0;
+    cycle = 0;
+    errors = 0;
+    finished = 0;
+    in_reset = 0;
+    reset_from = 1;
+    reset_to = 1 + 2 * RESET_MIN_CYCLES;
+    max_cycles = 100000;
+    stream_packet = null;
+    check_beam_stalls = 0;
+    symbol_cycles_worst = 0;
+    latency_worst = 0;
+    beats_checked = 0;
+    res_accepted = 0;
+    codeword_beats = 0;
+    settle_deadline = 0;
+    reset_start = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = new(longint'(seed));
+    stream_rng = new(longint'(seed) + 1000);
+    model = new();
+    for (int k = 0; k < SLICES; k++) begin
+      source_active[k] = 0;
+      next_re[k] = 0;
+      offered_res[k] = 0;
+      last_ready[k] = ALWAYS;
+      symbol_begin[k] = -1;
+      source_gap[k] = 0;
+      symbols_started[k] = 0;
+      data_rng[k] = new(longint'(seed) * 31 + k);
+      for (int g = 0; g < GROUPS; g++) result_entry[k][g] = -1;
+    end
+    forever begin
+      @(posedge clk_core);
+      cycle++;
+      sample();
+      #(period_ns / 4.0);
+      -> tick;
+      @(negedge clk_core);
+      drive();
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    wait (cycle == 1);
+    wait_until(reset_to);
+    case (test_name)
+      "sustained": test_sustained();
+      "virus":     test_virus();
+      "reset":     test_reset();
+      "flip":      test_flip();
+      "config":    test_config();
+      "beam":      test_beam();
+      "qr":        test_qr();
+      "ingest":    test_ingest();
+      "store":     test_store();
+      "random":    test_random();
+      default:     fail($sformatf("no test named %s", test_name));
+    endcase
+    report();
+  end
+
+endmodule
