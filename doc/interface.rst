@@ -153,7 +153,9 @@ slot starts.
 After reset, and after the enable bit of a slice goes from 0 to 1, the slice accepts REs and discards
 them, with no output, until one carries ``sym_first``. That RE is honoured. When an honoured
 ``sym_first`` loads an enable of 0, its RE is discarded and ``sym_ready`` stays low until the enable
-bit is 1 again. A disable therefore lets the current symbol finish. The first ``sym_ready`` after
+bit is 1 again. At ``COLUMNS = 4`` the slice cannot see that RE in time to hold back its next
+``sym_ready``, so ``sym_ready`` is high once more, two cycles after the disabling RE was accepted, and
+an RE taken then is discarded as well. A disable therefore lets the current symbol finish. The first ``sym_ready`` after
 reset or after an enable may come a few cycles late, while the slice fetches its group 0 precoder.
 
 For every processed RE the slice computes, for each chain ``i``,
