@@ -1,0 +1,12 @@
+LEVEL := hbf_slice
+HBF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# RTL of the slice, the package first
+RTL := $(addprefix $(HBF_ROOT)/rtl/,hbf_pkg.sv hbf_slice.sv hbf_slice_ctrl.sv hbf_store.sv \
+  hbf_coef.sv hbf_apply_col.sv hbf_sram_256x128.sv hbf_clock_gate.sv)
+
+# Each apply column is kept whole in synthesis, so that the floorplan can put it into its band.
+SYNTH_KEEP := hbf_apply_col
+
+.DEFAULT_GOAL := placed
+include $(HBF_ROOT)/tools/flow.mk
