@@ -65,7 +65,8 @@
   "model": "model/hbf_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "hbf_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,37 @@
+include = "signoff/hbf_slice.limits.toml"
+design = "designs/hbf_slice.json"
+
+[files]
+synth = "build/hbf_slice/synth/hbf_slice.v"
+def = "build/hbf_slice/results/asap7/hbf_slice/base/6_final.def"
+gds = "build/hbf_slice/results/asap7/hbf_slice/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hbf_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hbf_slice.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# the codebook SRAM of the top, simulated around the slice by the top's testbench
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# POWER
+[power]
+workload = "test=virus"
