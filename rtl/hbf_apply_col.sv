@@ -8,7 +8,7 @@ module hbf_apply_col
   input  logic                                  work,
   input  logic [SYM_WORD-1:0]                   symbol,
   input  logic [PHASES*LAYERS*ELEMENT_BITS-1:0] coef_cur,
-  input  logic [LAYERS*ELEMENT_BITS-1:0]        coef_alt,   // chain of phase 0 from the next bank
+  input  logic [LAYERS*ELEMENT_BITS-1:0]        coef_alt,   // chain of phase 0 from the pending group 0 precoder
   input  logic [$clog2(PHASES)-1:0]             phase,
   input  logic                                  use_alt,
   input  logic [14:0]                           round_bias,

@@ -96,8 +96,9 @@ module hbf_coef
   end
 
   // GROUP 0 OF THE NEXT SLOT
-  // Every group 0 precoder is copied here as it is written, so this copy
-  // always equals the inactive bank while group 0 is pending.
+  // Every group 0 precoder is copied here as it is written. While group 0 is
+  // pending this copy equals its inactive bank, and the prefetch of group 0
+  // needs no second read.
   always_ff @(posedge clk_alt) begin
     if (!rst_n) begin
       alt_word <= '0;

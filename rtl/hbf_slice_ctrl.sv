@@ -85,8 +85,8 @@ module hbf_slice_ctrl
   logic                    tail_valid;
   logic                    tail_last;
   logic                    tail_first;
-  logic                    issue_valid;
-  logic                    issue_first;
+  logic                    feed_valid;
+  logic                    feed_first;
   logic [3:0]              shift_held;
   logic [3:0]              shift_now;
   logic [3:0]              stage1_shift;
@@ -124,8 +124,9 @@ module hbf_slice_ctrl
     end
   end
 
-  // The symbol register loads only in the cycle an RE can be at the port, so
-  // it holds the RE through all of its phases.
+  // SYMBOL REGISTER
+  // It loads only in cycles where an RE can be at the port, and holds the RE
+  // through all of its phases.
   assign symbol_enable = ~rst_n | ready_d2;
 
   hbf_clock_gate u_gate_symbol (
@@ -209,9 +210,9 @@ module hbf_slice_ctrl
     end
   end
 
-  // A slot start can only be honoured where the count is at RE 0, so the
-  // store is told one cycle ahead to keep its SRAM write out of the cycle in
-  // which such an RE is at the port.
+  // The store keeps its SRAM writes out of every cycle in which an RE that
+  // could start a slot is at the port. The bank of such a write can't be
+  // known there, because the RE is only registered at the end of that cycle.
   assign honour_next = state_next == WAIT || (state_next == RUN && re_next == '0 && group_next == '0);
 
   always_ff @(posedge clk_core) begin
@@ -256,9 +257,9 @@ module hbf_slice_ctrl
   end
 
   assign group_end = tail_valid && tail_last && phase == PHASE_BITS'(PHASES - 1);
-  assign issue_valid = compute | tail_valid;
-  assign issue_first = compute ? honoured : tail_first;
-  assign column_work = issue_valid | stage1_valid | stage2_valid;
+  assign feed_valid = compute | tail_valid;
+  assign feed_first = compute ? honoured : tail_first;
+  assign column_work = feed_valid | stage1_valid | stage2_valid;
 
   // OUTPUT SHIFT
   assign shift_now = honoured ? shift_q : shift_held;
@@ -297,13 +298,13 @@ module hbf_slice_ctrl
       stage2_first <= 1'b0;
       stage3_first <= 1'b0;
     end else begin
-      stage1_valid <= issue_valid;
+      stage1_valid <= feed_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       stage1_phase <= phase;
       stage2_phase <= stage1_phase;
       stage3_phase <= stage2_phase;
-      stage1_first <= issue_first;
+      stage1_first <= feed_first;
       stage2_first <= stage1_first;
       stage3_first <= stage2_first;
     end

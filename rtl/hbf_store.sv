@@ -70,7 +70,7 @@ module hbf_store
   logic [GROUPS-1:0]    written;
   logic                 access_free;
   logic                 commit;
-  logic                 read_issue;
+  logic                 read_access;
   logic                 sram_write;
   logic                 sram_read;
   logic                 fetch_hit;
@@ -110,7 +110,7 @@ module hbf_store
   assign beat_in = req_q && we_q && (state == IDLE || state == WRITE);
   assign access_free = ~fetch_read & ~store_hold;
   assign commit = state == COMMIT && access_free;
-  assign read_issue = state == READ && access_free;
+  assign read_access = state == READ && access_free;
 
   always_comb begin
     state_next = state;
@@ -169,7 +169,7 @@ module hbf_store
         burst_group <= addr_q[6:0];
         burst_known <= addr_q[6:0] < 7'(GROUPS);
       end
-      if (read_issue) begin
+      if (read_access) begin
         read_keep <= burst_known && (!burst_region || valid_table[burst_group]);
       end
       send_count <= state == SEND ? send_count + 1'b1 : '0;
@@ -181,7 +181,7 @@ module hbf_store
 
   // BANK STATE
   // A commit in the cycle of a flip goes to the bank that is inactive after
-  // the flip, so a precoder written then waits for the next slot.
+  // the flip. That precoder counts for the next slot.
   assign valid_table = 128'(valid);
   assign active_table = 128'(active);
   assign pending_table = 128'(pending);
@@ -211,7 +211,7 @@ module hbf_store
   assign store_bank = state == COMMIT ? write_bank : active_table[burst_group];
   assign store_addr = burst_region ? (store_bank ? BANK1_BASE : BANK0_BASE) + 8'(burst_group) : 8'(burst_group);
   assign sram_write = rst_n & commit & burst_known;
-  assign sram_read = rst_n & read_issue & burst_known;
+  assign sram_read = rst_n & read_access & burst_known;
   assign sram_req = fetch_hit | sram_write | sram_read;
   assign sram_we = sram_write;
   assign sram_addr = fetch_read ? fetch_addr : store_addr;
