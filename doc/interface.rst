@@ -45,7 +45,8 @@ tmg_symbol         in   1      symbol pulse from the radio timing
 =================  ===  =====  ==========================================================
 
 Every output is driven by a register. The scan ports stand in the RTL with ``scan_out`` tied low. The
-chains are inserted after the floorplan.
+chains are inserted after the floorplan, and ``scan_out`` then follows the last register of its chain,
+so it carries no defined value in the functional mode.
 
 Formats
 -------
@@ -297,7 +298,6 @@ port                                during reset, and until the logic behind it 
 sym_ready, chs_tready               0, so no transfer is accepted
 chain_valid, chain_first, chain_sel 0, with chain_data 0
 cw_valid, cw_addr, cw_data          0
-scan_out                            0
 ==================================  ===========================================================
 
 Every port takes transfers again within 32 cycles after ``rst_n`` rises. After reset every group of

@@ -169,7 +169,7 @@ module hbf_tb;
 
   function automatic void check_reset_outputs();
     if (sym_ready !== '0 || chs_tready !== 1'b0 || chain_valid !== '0 || chain_first !== '0 || chain_sel !== '0 ||
-        chain_data !== '0 || cw_valid !== 1'b0 || cw_addr !== '0 || cw_data !== '0 || scan_out !== '0) begin
+        chain_data !== '0 || cw_valid !== 1'b0 || cw_addr !== '0 || cw_data !== '0) begin
       fail($sformatf("outputs not zero %0d cycles into reset (sym_ready %b chs_tready %b chain_valid %b cw_valid %b)",
                      cycle - reset_start, sym_ready, chs_tready, chain_valid, cw_valid));
     end
@@ -340,8 +340,9 @@ module hbf_tb;
 
   // In a four-state simulator an unknown output would pass comparisons whose condition goes unknown.
   // Codeword data is left to the codeword check, since it may come from an entry never written.
+  // scan_out follows the last register of its chain once the chains are stitched, so it is not checked.
   function automatic void check_known();
-    if ($isunknown({sym_ready, chs_tready, cw_valid, cw_addr, scan_out})) begin
+    if ($isunknown({sym_ready, chs_tready, cw_valid, cw_addr})) begin
       fail($sformatf("a control output is unknown (sym_ready %b chs_tready %b cw_valid %b cw_addr %b)",
                      sym_ready, chs_tready, cw_valid, cw_addr));
     end
