@@ -347,12 +347,18 @@ module hbf_qr (
     end
   end
 
+  // Beats and elements are written at constant positions. A write at a variable position becomes
+  // a shift by a negative amount in the written netlist, and the simulator keeps only beat 0 of it.
   always_ff @(posedge clk_qr) begin
-    if (buffer_state == FILLING && qr_rvalid[fetch_slice]) begin
-      buffer[ST_DATA*beat +: ST_DATA] <= qr_rdata[ST_DATA*fetch_slice +: ST_DATA];
+    for (int index = 0; index < ST_BEATS; index++) begin
+      if (buffer_state == FILLING && qr_rvalid[fetch_slice] && beat == 5'(index)) begin
+        buffer[ST_DATA*index +: ST_DATA] <= qr_rdata[ST_DATA*fetch_slice +: ST_DATA];
+      end
     end
-    if (result_valid) begin
-      buffer[ELEMENT_BITS*result_element +: ELEMENT_BITS] <= result_data;
+    for (int element = 0; element < CHAINS * LAYERS; element++) begin
+      if (result_valid && result_element == 5'(element)) begin
+        buffer[ELEMENT_BITS*element +: ELEMENT_BITS] <= result_data;
+      end
     end
   end
 

@@ -35,3 +35,38 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 # POWER
 [power]
 workload = "test=virus"
+
+# PORT BUDGETS
+# Every slice port faces a register of the top. The west and east ports sit beside the top's ring
+# and spine registers, the north ports across the channel, so those get the top's widest budget.
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.326]
+output_ns = [0.0, 0.326]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "chain_*"
+modes = ["func"]
+input_ns = [0.0, 0.326]
+output_ns = [0.0, 0.326]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.448]
+output_ns = [0.0, 0.448]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
