@@ -28,7 +28,7 @@ module hbf_apply_col
   logic signed [PRODUCT_BITS-1:0] term [4][LAYERS];        // ii, qq, iq, qi
   logic signed [PRODUCT_BITS-1:0] product [4][LAYERS];
   logic signed [HALF_BITS-1:0]    half_sum [2][2];          // part, pair of layers
-  logic signed [HALF_BITS-1:0]    half [2][2];
+  logic signed [HALF_BITS-1:0]    half [4];                 // 2 * part + pair
   logic signed [SUM_BITS-1:0]     sum [2];
   logic signed [SUM_BITS-1:0]     shifted [2];
   logic [OUT_BITS-1:0]            clipped [2];
@@ -102,7 +102,7 @@ module hbf_apply_col
   always_ff @(posedge clk_column) begin
     for (int n = 0; n < 2; n++) begin
       for (int h = 0; h < 2; h++) begin
-        half[n][h] <= rst_n ? half_sum[n][h] : '0;
+        half[2 * n + h] <= rst_n ? half_sum[n][h] : '0;
       end
     end
   end
@@ -111,7 +111,7 @@ module hbf_apply_col
   // This stage ends in the slice output register.
   always_comb begin
     for (int n = 0; n < 2; n++) begin
-      sum[n] = SUM_BITS'(half[n][0]) + SUM_BITS'(half[n][1]) + SUM_BITS'(round_bias);
+      sum[n] = SUM_BITS'(half[2 * n]) + SUM_BITS'(half[2 * n + 1]) + SUM_BITS'(round_bias);
       shifted[n] = sum[n] >>> round_shift;
       if (shifted[n][SUM_BITS-1:OUT_BITS-1] == '0 || shifted[n][SUM_BITS-1:OUT_BITS-1] == '1) begin
         clipped[n] = shifted[n][OUT_BITS-1:0];

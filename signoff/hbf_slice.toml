@@ -1,10 +1,13 @@
 include = "signoff/hbf_slice.limits.toml"
 design = "designs/hbf_slice.json"
 
+[vars]
+flow = "base"                  # the flow variant judged: -D flow=NAME
+
 [files]
 synth = "build/hbf_slice/synth/hbf_slice.v"
-def = "build/hbf_slice/results/asap7/hbf_slice/base/6_final.def"
-gds = "build/hbf_slice/results/asap7/hbf_slice/base/6_final.gds"
+def = "build/hbf_slice/results/asap7/hbf_slice/$flow/6_final.def"
+gds = "build/hbf_slice/results/asap7/hbf_slice/$flow/6_final.gds"
 
 # MODES
 [[mode]]

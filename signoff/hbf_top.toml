@@ -1,10 +1,13 @@
 include = "signoff/hbf_top.limits.toml"
 design = "designs/hbf_top.json"
 
+[vars]
+flow = "base"                  # the flow variant judged: -D flow=NAME
+
 [files]
 synth = "build/hbf_top/synth/hbf_top.v"
-def = "build/hbf_top/results/asap7/hbf_top/base/6_final.def"
-gds = "build/hbf_top/results/asap7/hbf_top/base/6_final.gds"
+def = "build/hbf_top/results/asap7/hbf_top/$flow/6_final.def"
+gds = "build/hbf_top/results/asap7/hbf_top/$flow/6_final.gds"
 
 # MODES
 [[mode]]
