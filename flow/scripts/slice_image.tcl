@@ -8,7 +8,8 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(HBF_DEF)
 
 # Cells and pins only, with rows, tracks, the supply grid and signal wires hidden.
-save_image -resolution 0.1 \
+set resolution [expr {[info exists ::env(HBF_IMAGE_RESOLUTION)] ? $::env(HBF_IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution \
   -display_option {Nets/Clock true} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

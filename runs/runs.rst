@@ -1,0 +1,57 @@
+Runs
+====
+
+One row per run that decided something. Setup slack is at SS 0.63 V 100 C with 5% OCV and 24 ps
+setup uncertainty, hold at FF with 8 ps. Area is the standard-cell area without taps and fill.
+Figures of a flow run come from the flow's own reports, figures of a sign-off run from its report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - slice trial
+     - hbf_slice
+     - 5bbc3ff
+     - detailed route
+     - +13.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 6,184
+   * - top trial
+     - hbf_top
+     - 5bbc3ff
+     - global route
+     - +27.6
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 8,055
+   * - slice sign-off 1
+     - hbf_slice
+     - 62f5055
+     - sign-off, whole run
+     - +19.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,184
+
+Records
+-------
+
+- `Slice trial <slice_trial.rst>`_
+- `Top trial <top_trial.rst>`_
+- `Slice sign-off 1 <slice_signoff_1.rst>`_
