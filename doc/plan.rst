@@ -328,8 +328,9 @@ Test
 We use full scan with SDFH flops. They have only an inverting output, so chains invert. The flops are
 swapped after the floorplan and stitched by location after global placement.
 
-- Each slice has 16 chains and the top 8, each under about 700 flops. The slice chains go straight
-  to top ports, so the top has 72 chains (``scan_in[71:0]``, ``scan_out[71:0]``).
+- Each slice has 16 chains and the top 72 (``scan_in[71:0]``, ``scan_out[71:0]``), each under
+  about 700 flops. 64 of the top's chains run through a slice chain after a segment of top flops
+  (see Trial synthesis).
 - At 100 MHz a 700-flop chain shifts in 7 us.
 - The scan ports stand in the RTL with outputs tied low, and are listed as inserted.
 - ``scan_en`` gets a buffer tree.
@@ -371,11 +372,26 @@ simulation.
 Trial synthesis
 ---------------
 
-The floorplan figures above will be redone with these counts.
+The first synthesis of both levels at SS with LVT, RVT and SLVT cells gave far fewer cells than the
+estimates. ``COLUMNS`` stays at 4, the upper end of its range, since 2 would halve the apply
+columns and make the block smaller still. The block comes to about 180,000 synthesized cells, and
+about 240,000 placed cells with taps, scan and repair (four slices of 44,472 and a top of 59,237
+in the slice and top trial runs), against the 310,000 of the
+estimate. Nothing is padded to reach the estimate, so the planned size is corrected to these counts.
 
 ==================  ================  ================  ================  ================
 level               cells, estimate   cells             cell area (um2)   flops
 ==================  ================  ================  ================  ================
-``hbf_slice``       70,000            not yet measured  not yet measured  not yet measured
-``hbf_top``         32,000            not yet measured  not yet measured  not yet measured
+``hbf_slice``       70,000            36,591            5,203             6,241
+``hbf_top``         32,000            33,920            not measured      7,559
+block               310,000           180,284                             32,523
 ==================  ================  ================  ================  ================
+
+The slice outline was derived again from its measured area. At 62% utilization and 1.3:1 it is
+174.3 x 134.2 um, against the estimate's 192 x 148 um, and the die follows from it.
+
+The top's flops do not fit the planned 8 top chains of at most 700 flops. They are stitched instead
+into 72 segments by location: 64 segments each run ahead of one slice chain (``scan_in[16k+j]``, a top
+segment, then chain ``j`` of slice ``k``, then ``scan_out[16k+j]``), and 8 segments form the top's own
+chains on ``scan_in[71:64]`` and ``scan_out[71:64]``. The 72 scan ports stay as planned and every chain
+stays under 700 flops.
