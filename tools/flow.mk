@@ -18,16 +18,22 @@ SYNTH_EFFORT ?= high
 SYNTH_LEAK_PRICE ?= 0.15
 SYNTH_KEEP ?=
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*
+# Macros and black boxes of the level. The slice holds the 256x128 SRAM; the top names its own.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+SYNTH_MACRO_LIBS ?= $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+SYNTH_MACRO_LEFS ?= $(ASAP7_DIR)/lef/fakeram_256x128.lef
+SYNTH_BLACKBOX ?=
 
 .PHONY: synth
 synth: $(NETLIST)
 
 $(NETLIST): $(RTL) $(SDC) $(HBF_ROOT)/constraints/clocks.sdc $(HBF_ROOT)/tools/synth.tcl \
-  $(HBF_ROOT)/flow/$(LEVEL)/Makefile
+  $(HBF_ROOT)/flow/$(LEVEL)/Makefile $(SYNTH_MACRO_LIBS) $(SYNTH_MACRO_LEFS)
 	mkdir -p $(BUILD)/synth
 	cd $(HBF_ROOT) && SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) \
 	  SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	  SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) \
+	  SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_MACRO_LEFS="$(SYNTH_MACRO_LEFS)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
 	  /usr/bin/time -v $(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(BUILD)/synth/synth.log
@@ -38,12 +44,27 @@ $(NETLIST): $(RTL) $(SDC) $(HBF_ROOT)/constraints/clocks.sdc $(HBF_ROOT)/tools/s
 # Marked old they no longer date the stages behind them, so a new copy removes 1_synth.odb.
 # laypnr's tree builder spends skew on timing unless bounded, so skew is held to 40 ps against the
 # 60 ps of a slice, and register clock pins to 70 ps of slew at the slow corner.
+# The top holds its own registers to 25 ps, so that its port registers keep inside sign-off's window
+# of 40.7 ps at both corners. Its trunk runs about 450 um from the corner pin to the east slices, and
+# with BUFx12f and a BUFx16f root the slice pins came 90 ps earlier than with the stock choice, which
+# brought the top's registers from 680 to 590 ps of insertion.
+ifeq ($(LEVEL),hbf_top)
+PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_sink_slew 70 \
+  -tree_buf BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
+endif
 PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 70
+
+# A level may have settings of laypnr's own, which its floorplan hook sources from HBF_TOOL_SETTINGS
+# (pnr_top.tcl at the top).
+PNR_SETTINGS ?=
+ifneq ($(wildcard $(HBF_ROOT)/tools/pnr_$(subst hbf_,,$(LEVEL)).tcl),)
+PNR_SETTINGS := HBF_TOOL_SETTINGS=$(HBF_ROOT)/tools/pnr_$(subst hbf_,,$(LEVEL)).tcl
+endif
 
 ORFS = cd $(HBF_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(HBF_ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(NETLIST) \
-  CTS_ARGS="$(PNR_CTS_ARGS)" -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+  CTS_ARGS="$(PNR_CTS_ARGS)" $(PNR_SETTINGS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
@@ -55,32 +76,49 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC)
 	cp $(SDC) $@
 	rm -f $(RESULTS)/1_synth.odb
 
+# A level may name further targets of its own Makefile that follow the finished layout.
+FINISH_TARGETS ?=
+
 .PHONY: floorplan place cts route finish
-floorplan place cts route finish: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+floorplan place cts route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) $@
+
+finish: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) $@
+ifneq ($(strip $(FINISH_TARGETS)),)
+	$(MAKE) --no-print-directory $(FINISH_TARGETS)
+endif
 
 .PHONY: clean_floorplan clean_place clean_cts clean_route clean_finish
 clean_floorplan clean_place clean_cts clean_route clean_finish:
 	$(ORFS) $@
 
 # HAND-OFF VIEWS OF THE PLACEMENT
-# placed.def is for the early sign-off check, the LEF abstract for the top floorplan.
+# placed.def is for the early sign-off check, the LEF abstract for the floorplan of the level above
+# (a level without one leaves PLACED_LEF empty). The picture script reads the LEFs of IMAGE_LEFS.
+PLACED_LEF ?= $(VIEWS)/$(LEVEL)_placed.lef
+IMAGE_SCRIPT ?= flow/scripts/slice_image.tcl
+IMAGE_LEFS ?=
+
 .PHONY: placed
 placed: place
 	mkdir -p $(VIEWS)
-	cd $(HBF_ROOT) && HBF_ODB=$(RESULTS)/3_place.odb HBF_DEF=$(VIEWS)/placed.def \
-	  HBF_LEF=$(VIEWS)/$(LEVEL)_placed.lef $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/slice_views.tcl > $(VIEWS)/views.log 2>&1
+	cd $(HBF_ROOT) && HBF_ODB=$(RESULTS)/3_place.odb HBF_DEF=$(VIEWS)/placed.def HBF_LEF=$(PLACED_LEF) \
+	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/slice_views.tcl > $(VIEWS)/views.log 2>&1
 	cd $(HBF_ROOT) && QT_QPA_PLATFORM=offscreen HBF_DEF=$(VIEWS)/placed.def HBF_IMAGE=$(VIEWS)/placed.png \
-	  $(PICTURE_EXE) -exit -no_splash flow/scripts/slice_image.tcl > $(VIEWS)/image.log 2>&1
+	  HBF_LEFS="$(IMAGE_LEFS)" $(PICTURE_EXE) -exit -no_splash $(IMAGE_SCRIPT) > $(VIEWS)/image.log 2>&1
 
 # TIMING VIEWS OF THE ROUTED LEVEL
 # One Liberty view a corner for the level above, each in a session of its own, with the constraints
 # of the flow but no input drivers.
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 
+# The routed abstract of the level (pins and the obstructions of M1 to M6) goes with the views.
 .PHONY: views
 views: finish
 	mkdir -p $(VIEWS)
+	cd $(HBF_ROOT) && HBF_ODB=$(RESULTS)/6_final.odb HBF_LEF=$(VIEWS)/$(LEVEL).lef \
+	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/slice_views.tcl > $(VIEWS)/abstract.log 2>&1
 	for entry in $(VIEW_CORNERS); do \
 	  name=$${entry%%:*}; corner=$${entry##*:}; \
 	  (cd $(HBF_ROOT) && HBF_TIMING_VIEWS=1 HBF_CORNER=$$corner HBF_ODB=$(RESULTS)/6_final.odb \
@@ -88,3 +126,13 @@ views: finish
 	    HBF_VIEW=$(VIEWS)/$(LEVEL)_$$name.lib $(OPENROAD_EXE) -exit -threads $(THREADS) \
 	    flow/scripts/slice_timing_view.tcl > $(VIEWS)/view_$$name.log 2>&1) || exit 1; \
 	done
+
+# TOOLS ON THE MACHINE
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in $(SYNTH_TOOL) $(OPENROAD_EXE) $(PICTURE_EXE) klayout; do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not on PATH" >&2; missing=1; }; \
+	done; \
+	test -f $(FLOW_HOME)/Makefile || { echo "tools-check: no flow in FLOW_HOME ($(FLOW_HOME))" >&2; missing=1; }; \
+	exit $$missing

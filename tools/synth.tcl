@@ -10,12 +10,17 @@ set_thread_count $::env(SYNTH_THREADS)
 foreach vt $::env(SYNTH_VT) {
   read_liberty {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]]
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+# Macros come last, each as Liberty and LEF: the SRAMs of the level and, at the top, the slice views.
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(SYNTH_VT) {
   read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+foreach lef $::env(SYNTH_MACRO_LEFS) {
+  read_lef $lef
+}
 
 # CELLS
 set_dont_use $::env(SYNTH_DONT_USE)
@@ -41,7 +46,12 @@ if {[string trim $::env(SYNTH_KEEP)] ne ""} {
 }
 
 # DESIGN
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# A hardened block is instantiated by name and read as its library cell, so its RTL stays out.
+set boxes {}
+foreach module $::env(SYNTH_BLACKBOX) {
+  lappend boxes -blackbox $module
+}
+read_rtl -top $top {*}$boxes {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
