@@ -5,7 +5,7 @@ set plans {
     top_layer M6
     sides {sym_* west chain_* east * north}
     orientations {fakeram_256x128 {R180 MX}}
-    chains {first 0 count 16 max_flops 700}
+    chains {count 16 max_flops 700}
     keep_outs {}
   }
   hbf_top {
@@ -13,7 +13,7 @@ set plans {
     top_layer M7
     sides {clk_core south rst_n south scan_* south sym_* west chain_* east chs_* north cw_* north tmg_* north}
     orientations {hbf_slice {R0 MX R0 MX} fakeram7_256x256 {MY R0}}
-    chains {first 64 count 8 max_flops 700 slice_chains 16}
+    chains {count 72 max_flops 700 slice_chains 16}
     keep_outs {west_channel east_channel south_ring_west south_ring_east north_ring_west north_ring_east}
   }
 }
@@ -43,7 +43,7 @@ proc pass {message} {
 
 # FLOW SETTINGS
 set names {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TECH_LEF SC_LEF ADDITIONAL_LEFS
-  HBF_RING}
+  HBF_RING HBF_SLICE_CHAIN_FLOPS}
 set targets {}
 foreach name $names {
   lappend targets print-$name
@@ -274,7 +274,8 @@ foreach {master_name planned} [dict get $plan orientations] {
 
 # SCAN CHAINS
 # A chain is followed from its scan_in port through the SI pin of each scan flop to its scan_out
-# port, across buffers and inverters.
+# port, across buffers and inverters. At the top, chain 16k+j also passes u_slice_k from scan_in[j]
+# to scan_out[j], which counts as the slice's longest chain.
 proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]
 }
@@ -314,24 +315,53 @@ proc scan_loads {net} {
 }
 
 set chain_plan [dict get $plan chains]
-set first [dict get $chain_plan first]
 set count [dict get $chain_plan count]
+set max_flops [dict get $chain_plan max_flops]
+set per_slice [expr {[dict exists $chain_plan slice_chains] ? [dict get $chain_plan slice_chains] : 0}]
+if {$per_slice} {
+  set slice_flops [setting HBF_SLICE_CHAIN_FLOPS]
+  if {![string is integer -strict $slice_flops]} {
+    puts "FAIL settings: HBF_SLICE_CHAIN_FLOPS is '$slice_flops', not a flop count"
+    exit 1
+  }
+}
+set slice_ports 0
+foreach inst $macros {
+  if {$per_slice && [[$inst getMaster] getName] eq "hbf_slice"} {
+    incr slice_ports $per_slice
+  }
+}
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
+  incr ports
+}
 set longest 0
+set shortest 1e9
 set broken {}
-for {set port $first} {$port < $first + $count} {incr port} {
+if {$ports != $count} {
+  lappend broken "$ports scan_in ports, planned $count"
+}
+for {set port 0} {$port < $ports} {incr port} {
   set scan_in [$block findBTerm "scan_in\[$port\]"]
-  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
-    lappend broken "scan_in\[$port\] missing or open"
+  if {[$scan_in getNet] eq "NULL"} {
+    lappend broken "scan_in\[$port\] open"
     continue
   }
   set net [$scan_in getNet]
   set flops 0
+  set passed {}
   set visited [dict create]
   while 1 {
     set reached [scan_loads $net]
     set next [lsearch -all -inline -index 0 $reached flop]
-    set out [lsearch -all -inline -index 0 $reached port]
-    if {[llength $next] == 1} {
+    set blocks {}
+    foreach item [lsearch -all -inline -index 0 $reached block] {
+      if {[string match {*/scan_in\[*\]} [lindex $item 1]]} {
+        lappend blocks $item
+      }
+    }
+    set out [lmap item [lsearch -all -inline -index 0 $reached port] {lindex $item 1}]
+    if {[llength $next] == 1 && [llength $blocks] == 0} {
       set inst [lindex $next 0 1]
       if {[dict exists $visited [$inst getName]]} {
         lappend broken "chain $port loops at [$inst getName]"
@@ -344,44 +374,46 @@ for {set port $first} {$port < $first + $count} {incr port} {
         lappend broken "chain $port ends open at [$inst getName]"
         break
       }
-    } elseif {[llength $next] == 0 && [lsearch -exact [lmap item $out {lindex $item 1}] "scan_out\[$port\]"] >= 0} {
+    } elseif {[llength $next] == 0 && [llength $blocks] == 1 && $per_slice} {
+      # A slice chain counts with the slice's own length and goes on from the matching scan_out pin.
+      set want "u_slice_[expr {$port / $per_slice}]/scan_in\[[expr {$port % $per_slice}]\]"
+      set pin [lindex $blocks 0 1]
+      if {$pin ne $want || [llength $passed]} {
+        lappend broken "chain $port enters $pin, planned $want"
+        break
+      }
+      lappend passed $pin
+      incr flops $slice_flops
+      regexp {^(.*)/scan_in\[(\d+)\]$} $pin -> slice bit
+      set net [[[$block findInst $slice] findITerm "scan_out\[$bit\]"] getNet]
+      if {$net eq "NULL"} {
+        lappend broken "$slice/scan_out\[$bit\] is open"
+        break
+      }
+    } elseif {[llength $next] == 0 && [llength $blocks] == 0 && "scan_out\[$port\]" in $out} {
       break
     } else {
       lappend broken "chain $port forks or stops after $flops flops"
       break
     }
   }
+  if {$port < $slice_ports && [llength $passed] == 0} {
+    lappend broken "chain $port passes no slice"
+  }
   set longest [expr {max($longest, $flops)}]
+  set shortest [expr {min($shortest, $flops)}]
   if {$flops == 0} {
     lappend broken "chain $port holds no flop"
   }
-  if {$flops > [dict get $chain_plan max_flops]} {
+  if {$flops > $max_flops} {
     lappend broken "chain $port holds $flops flops"
-  }
-}
-if {[dict exists $chain_plan slice_chains]} {
-  set per_slice [dict get $chain_plan slice_chains]
-  for {set port 0} {$port < $first} {incr port} {
-    set slice [expr {$port / $per_slice}]
-    set bit [expr {$port % $per_slice}]
-    set scan_in [$block findBTerm "scan_in\[$port\]"]
-    set want "u_slice_$slice/scan_in\[$bit\]"
-    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL" ||
-        [lsearch -exact [lmap item [scan_loads [$scan_in getNet]] {lindex $item 1}] $want] < 0} {
-      lappend broken "scan_in\[$port\] does not reach $want"
-    }
-    set iterm [[$block findInst u_slice_$slice] findITerm "scan_out\[$bit\]"]
-    if {[$iterm getNet] eq "NULL" ||
-        [lsearch -exact [lmap item [scan_loads [$iterm getNet]] {lindex $item 1}] "scan_out\[$port\]"] < 0} {
-      lappend broken "u_slice_$slice/scan_out\[$bit\] does not reach scan_out\[$port\]"
-    }
   }
 }
 if {[llength $broken]} {
   fail "scan: [llength $broken] faults, such as [join [lrange $broken 0 4] {; }]"
 } else {
-  set slice_part [expr {[dict exists $chain_plan slice_chains] ? ", and $first slice chains straight to their ports" : ""}]
-  pass "scan: $count chains from scan_in\[$first\], the longest $longest flops (at most [dict get $chain_plan max_flops])$slice_part"
+  set slice_part [expr {$per_slice ? ", each slice chain counted as $slice_flops flops" : ""}]
+  pass "scan: $ports chains of $shortest to $longest flops (at most $max_flops)$slice_part"
 }
 
 # ROUTING LAYERS

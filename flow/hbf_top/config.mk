@@ -17,7 +17,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export HBF_SLICE_VIEWS ?= $(HBF_ROOT)/build/hbf_slice/base
-export ADDITIONAL_LEFS = $(HBF_SLICE_VIEWS)/hbf_slice_placed.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export HBF_SLICE_RESULTS ?= $(HBF_ROOT)/build/hbf_slice/results/asap7/hbf_slice/base
+export ADDITIONAL_LEFS = $(HBF_SLICE_VIEWS)/hbf_slice.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export ADDITIONAL_LIBS = $(HBF_SLICE_VIEWS)/hbf_slice_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HBF_SLICE_VIEWS)/hbf_slice_fast.lib \
@@ -46,11 +47,14 @@ export HBF_PIN_LAYER_SIDES = M4
 export HBF_PIN_LAYER_ENDS = M5
 
 # SCAN
-# Chains 0 to 63 are the slices' own and go straight to their ports. The top's flops are swapped to
-# scan flops after the floorplan and stitched into chains 64 to 71, whose ports stand south.
+# The top's flops are swapped to scan flops after the floorplan. After the first placement they are
+# stitched into a segment ahead of each of the 64 slice chains (scan_in[16k+j] to u_slice_k) and
+# into the top's own chains 64 to 71, whose ports stand south. The slice's longest chain holds 391
+# flops (6,241 in 16), which the segment lengths balance against.
 export POST_FLOORPLAN_TCL = $(HBF_FLOW)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HBF_FLOW)/scripts/top_place_io.tcl
-export HBF_SCAN_STITCH ?= $(HBF_FLOW)/scripts/scan_stitch.tcl
+export HBF_SLICE_CHAINS = 16
+export HBF_SLICE_CHAIN_FLOPS = 391
 export HBF_SCAN_FIRST_CHAIN = 64
 export HBF_SCAN_PORT_EDGE = south
 
@@ -59,13 +63,29 @@ export PDN_TCL = $(HBF_FLOW)/hbf_top/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(HBF_FLOW)/hbf_top/layer_rc.tcl
 
 # PLACEMENT
-# The stock placement stage repairs slew and load only, so setup is repaired after legalisation with
-# the same step as in the slice.
-export PLACE_DENSITY = 0.60
+# At a density of 0.60 global routing left overflowed edges in the spine's logic, 3 in one run and
+# thousands in another whose placement came out a quarter longer. At 0.50 it routes with none.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_DETAIL_PLACE_TCL = $(HBF_FLOW)/scripts/slice_place_repair.tcl
+# The stock placement stage repairs slew and load only, so setup is repaired after legalisation with
+# the same step as in the slice. Before that, each slice scan output is driven straight over the
+# slice on M7 from a buffer beside its pin.
+export POST_DETAIL_PLACE_TCL = $(HBF_FLOW)/scripts/top_place_repair.tcl
 export PLACE_SETUP_MARGIN = 0
+export HBF_SCAN_OUT_BUFFER = BUFx6f_ASAP7_75t_L
+
+# CLOCK TREE
+# The codebook clock pins leave the clock for the tree and join the register tree after it. The
+# port budgets count from the tree's mean arrival, so timing is repaired after the constraints are
+# read again (HBF_SDC_FILE, since the flow drops SDC_FILE by then).
+export PRE_CTS_TCL = $(HBF_FLOW)/scripts/top_cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HBF_FLOW)/scripts/top_cts_repair.tcl
+export HBF_SDC_FILE = $(SDC_FILE)
+# Hold keeps 10 ps in hand, as in the slice. Every port path is padded for hold against 5% of the
+# insertion delay on either side, and a larger margin costs the symbol inputs their setup slack.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 # Signals stay on M2 to M7. M8 and M9 carry the grid only.
@@ -73,3 +93,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HBF_FLOW)/hbf_top/fastroute.tcl
+
+# FINISH
+# The slices' own layout goes into the GDS. The codebook SRAMs have no layout in the kit and stay
+# empty cells, as the platform allows for every fakeram.
+export ADDITIONAL_GDS = $(HBF_SLICE_RESULTS)/6_final.gds

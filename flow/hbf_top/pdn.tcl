@@ -31,17 +31,18 @@ foreach net {VDD VSS} {
 }
 
 # Vias between M6 and M7 and between M8 and M9 keep the deck's cut spacing only at a wider pitch
-# than the generator's default.
+# than the generator's default. At 0.078 the V6 cuts of neighbouring arrays still stood 34 nm apart,
+# against the 45 nm that the deck wants.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICES
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells hbf_slice -halo {0 0 0 0}
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # CODEBOOKS
 # The spine's M5 straps cross the SRAMs' M4 supply rails.

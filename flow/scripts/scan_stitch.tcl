@@ -4,7 +4,8 @@
 # half of its strip away from the edge of the scan ports (HBF_SCAN_PORT_EDGE, north or south, default
 # north) and back along the east half, so that it starts and ends near them. Along that way the flops
 # behind one clock gate follow each other, because every hop from one gate's branch to another's
-# needs hold buffers for the skew between them.
+# needs hold buffers for the skew between them. Flops whose SI is already wired belong to chains
+# stitched before (the top's segments ahead of the slices) and are left out.
 set block [ord::get_db_block]
 set first_chain [expr {[info exists ::env(HBF_SCAN_FIRST_CHAIN)] ? $::env(HBF_SCAN_FIRST_CHAIN) : 0}]
 set port_edge [expr {[info exists ::env(HBF_SCAN_PORT_EDGE)] ? $::env(HBF_SCAN_PORT_EDGE) : "north"}]
@@ -22,7 +23,7 @@ if {$chain_count == 0} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
     if {![$inst isPlaced]} {
       error "[$inst getName] is not placed, so the chains cannot follow the placement"
     }

@@ -35,3 +35,13 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x $core_y \
   [expr {$die_width - $core_x}] [expr {$die_height - $core_y}]]
 utl::info FLW 2 [format "slice %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um" \
   $slice_width $slice_height $die_width $die_height $spine]
+
+# BARRED CELLS
+# The floorplan stage sizes cells before the flow bars any of its own.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# SETTINGS OF THE TOOL
+# Settings that only one place-and-route tool knows stand apart, and are kept in the design.
+if {[info exists ::env(HBF_TOOL_SETTINGS)]} {
+  source $::env(HBF_TOOL_SETTINGS)
+}

@@ -84,6 +84,22 @@ proc ports_matching {pattern} {
   return [lsort -dictionary $names]
 }
 
+# A scan input that feeds a segment of the top's flops ahead of its slice stands below the segment's
+# first flop, and the other scan ports below their slice pins.
+proc segment_start_x {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+      return [expr {[lindex [[$iterm getInst] getLocation] 0] / double($dbu)}]
+    }
+  }
+  return {}
+}
+
 # Ports of slice k take the height (west, east) or the offset (south) of the same pin on slice k.
 # Ports of a slice in the other column start at the die corner of the slice's row, so that their
 # nets run in the south ring (row 0) or the north ring (row 1).
@@ -100,7 +116,8 @@ proc slice_wanted {pattern edge} {
     set column [expr {$index / 2}]
     set row [expr {$index % 2}]
     if {$edge eq "south"} {
-      lappend wanted [list $port $x]
+      set start [segment_start_x $port]
+      lappend wanted [list $port [expr {$start eq "" ? $x : $start}]]
     } elseif {($edge eq "west") == ($column == 0)} {
       lappend wanted [list $port $y]
     } else {
