@@ -26,7 +26,7 @@ module hbf_apply_col
   logic [SYM_WORD-1:0]            operand_symbol;
   logic [CHAIN_COEF-1:0]          operand_coef;
   logic signed [PRODUCT_BITS-1:0] term [4][LAYERS];        // ii, qq, iq, qi
-  logic signed [PRODUCT_BITS-1:0] product [4][LAYERS];
+  logic signed [PRODUCT_BITS-1:0] product [4*LAYERS];      // LAYERS * term + layer
   logic signed [HALF_BITS-1:0]    half_sum [2][2];          // part, pair of layers
   logic signed [HALF_BITS-1:0]    half [4];                 // 2 * part + pair
   logic signed [SUM_BITS-1:0]     sum [2];
@@ -79,7 +79,7 @@ module hbf_apply_col
   always_ff @(posedge clk_column) begin
     for (int n = 0; n < 4; n++) begin
       for (int k = 0; k < LAYERS; k++) begin
-        product[n][k] <= rst_n ? term[n][k] : '0;
+        product[LAYERS * n + k] <= rst_n ? term[n][k] : '0;
       end
     end
   end
@@ -93,8 +93,8 @@ module hbf_apply_col
       half_sum[0][h] = '0;
       half_sum[1][h] = '0;
       for (int k = 2 * h; k < 2 * h + 2; k++) begin
-        half_sum[0][h] = half_sum[0][h] + HALF_BITS'(product[0][k]) - HALF_BITS'(product[1][k]);
-        half_sum[1][h] = half_sum[1][h] + HALF_BITS'(product[2][k]) + HALF_BITS'(product[3][k]);
+        half_sum[0][h] = half_sum[0][h] + HALF_BITS'(product[k]) - HALF_BITS'(product[LAYERS + k]);
+        half_sum[1][h] = half_sum[1][h] + HALF_BITS'(product[2 * LAYERS + k]) + HALF_BITS'(product[3 * LAYERS + k]);
       end
     end
   end

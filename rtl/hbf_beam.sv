@@ -43,7 +43,7 @@ module hbf_beam
   logic                 issue_start;
   logic                 schedule_step;             // step is STEP_SCHEDULE
   logic [3:0]           entry;                     // schedule entry of the issue
-  logic [7:0]           schedule [2][SCHEDULE_ENTRIES];
+  logic [7:0]           schedule [2*SCHEDULE_ENTRIES];   // SCHEDULE_ENTRIES * polarization + entry
   logic [15:0][7:0]     schedule_row [2];          // padded to a power of two for the entry select
   logic [2*256-1:0]     codeword;                  // polarization 1 above polarization 0
   logic [1:0]           codebook_write;
@@ -110,11 +110,11 @@ module hbf_beam
     if (!rst_n) begin
       for (int pol = 0; pol < 2; pol++) begin
         for (int index = 0; index < SCHEDULE_ENTRIES; index++) begin
-          schedule[pol][index] <= '0;
+          schedule[SCHEDULE_ENTRIES * pol + index] <= '0;
         end
       end
-    end else if (write_valid & ~write_codebook) begin
-      schedule[write_pol][write_index[3:0]] <= write_data[7:0];
+    end else if (write_valid & ~write_codebook & (write_index < 8'(SCHEDULE_ENTRIES))) begin
+      schedule[SCHEDULE_ENTRIES * write_pol + 32'(write_index[3:0])] <= write_data[7:0];
     end
   end
 
@@ -122,7 +122,7 @@ module hbf_beam
     for (int pol = 0; pol < 2; pol++) begin
       schedule_row[pol] = '0;
       for (int index = 0; index < SCHEDULE_ENTRIES; index++) begin
-        schedule_row[pol][index] = schedule[pol][index];
+        schedule_row[pol][index] = schedule[SCHEDULE_ENTRIES * pol + index];
       end
     end
   end
