@@ -5,22 +5,23 @@ SLICE_VIEWS := build/hbf_slice/base
 TOP_VIEWS := build/hbf_top/base
 CI := build/ci
 
-.PHONY: test bench slice top early floorplan-check tools-check clean
+.PHONY: test bench slice top early floorplan-check layout equiv checks tools-check clean
 .DEFAULT_GOAL := test
 
 # CI
-test: bench slice top early floorplan-check
+test: bench slice top early floorplan-check layout equiv
 
+# Misses listed in signoff/pending leave a partial run open and do not stop the build.
 bench:
-	signoff run signoff/hbf_top.toml --only lock,design,bench --out $(CI)/top_bench
-	signoff run signoff/hbf_slice.toml --only lock,design,bench --out $(CI)/slice_bench
+	signoff run signoff/hbf_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/top_bench
+	signoff run signoff/hbf_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/slice_bench
 
 # LAYOUT
 slice:
 	$(MAKE) -C flow/hbf_slice finish placed views
 
 top: slice
-	$(MAKE) -C flow/hbf_top placed
+	$(MAKE) -C flow/hbf_top finish placed
 
 # CHECKS BEFORE ROUTING
 early: slice top
@@ -30,6 +31,21 @@ early: slice top
 floorplan-check: slice top
 	HBF_LEVEL=hbf_slice HBF_DEF=$(SLICE_VIEWS)/placed.def openroad -exit -no_splash checks/floorplan_check.tcl
 	HBF_LEVEL=hbf_top HBF_DEF=$(TOP_VIEWS)/placed.def openroad -exit -no_splash checks/floorplan_check.tcl
+
+# ROUTED LAYOUT
+# Placement, macros, supplies, routing and slack of each routed level, against the pending list.
+layout: slice top
+	signoff run signoff/hbf_slice.toml -j 4 --only placement,macros,grid,routing,slack,constrained --out $(CI)/slice_layout
+	signoff run signoff/hbf_top.toml -j 4 --only placement,macros,grid,routing,slack,constrained --out $(CI)/top_layout
+
+# EQUIVALENCE OF THE LAST NETLISTS
+equiv: slice top
+	$(MAKE) -f tools/eqcheck.mk equiv-slice HBF_ROOT=$(CURDIR)
+	$(MAKE) -f tools/eqcheck.mk equiv-top HBF_ROOT=$(CURDIR)
+
+# OWN CHECKS
+checks: slice top
+	$(MAKE) -C checks all
 
 tools-check:
 	$(MAKE) -s -f tools/flow.mk tools-check HBF_ROOT=$(CURDIR) LEVEL=hbf_slice

@@ -49,9 +49,32 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 6,184
 
+   * - slice sign-off 2
+     - hbf_slice
+     - 873ffff
+     - sign-off, whole run, SIGNOFF PASS
+     - +17.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,131
+   * - top sign-off 1
+     - hbf_top
+     - fd3b693
+     - sign-off, whole run
+     - -4.4
+     - -36.8
+     - +6.8
+     - 0
+     - 4,315 (M4.W.3)
+     - not read
+
 Records
 -------
 
 - `Slice trial <slice_trial.rst>`_
 - `Top trial <top_trial.rst>`_
 - `Slice sign-off 1 <slice_signoff_1.rst>`_
+- `Slice sign-off 2 <slice_signoff_2.rst>`_
+- `Top sign-off 1 <top_signoff_1.rst>`_
