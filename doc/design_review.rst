@@ -8,7 +8,9 @@ of the plan once the interface specification (Gopalganj-HBF interface) was writt
 changed afterwards, the row gives the fix as built.
 
 Bench runs are named by their plusarg (``+test=flip``), flow runs in italics. A row stays open until
-every run it names has passed.
+every run it names has passed. The status was set from the bench runs at commit 23d6167, the top
+global route and clock tree of the top flow, and the whole sign-off runs of both levels in the run
+table. The ``COLUMNS = 2`` case of DR8 was run on a scratch copy of the package, which is not kept.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ every run it names has passed.
        alternate copy, and ``sym_slot`` on the first RE selects the copy. R1 later removed the
        frozen flip set of the first fix.
      - ``+test=flip``, ``+test=sustained``
-     - open
+     - closed
    * - DR2
      - A precoder burst in flight when the flip lands. With the bank chosen per beat the active word
        is torn. With the bank latched and pending set again, the next slot flips back to a precoder
@@ -40,7 +42,7 @@ every run it names has passed.
        write that completes before the slot-starting RE arrives flips at that slot, a later one at
        the next.
      - ``+test=flip``
-     - open
+     - closed
    * - DR3
      - A 526-wire store port per slice, routed east-west to the spine in the 12 um channels. With the
        crossing buses a channel needs 1,234 to 1,394 nets against 770 tracks (about 560 after the
@@ -49,7 +51,7 @@ every run it names has passed.
      - The store port is 32 bits wide (24 beats a word, 3.1% duty, QR transfers overlapping its
        compute). The crossing buses run in the ring of their row. A channel then carries 244 nets.
      - *top global route*, *slice placement*
-     - open
+     - closed
    * - DR4
      - Top port registers near the clock root, balanced by delay cells against slices behind 570 um
        of trunk. They match at the slow corner and are about 64 ps apart at the fast corner, because
@@ -58,7 +60,7 @@ every run it names has passed.
      - Every top port register is clocked from taps after the split with matched wire, within 30 ps
        of their mean at both corners.
      - *top clock tree*
-     - open
+     - open: top port registers spread 36 ps at SS, against 30
    * - DR5
      - ``scan_en`` held at 1 in the shift mode. A clock gate whose SE is constant 1 passes no rising
        edge in the timer, so gated registers get no shift hold repair, and a location-stitched hop
@@ -68,7 +70,7 @@ every run it names has passed.
      - In the shift mode ``scan_en`` is a port with the shift budget. Only the functional mode holds
        it at 0.
      - *signoff timing, shift mode, fast corner*
-     - open
+     - closed
    * - DR6
      - A synchronous reset never reaches flops behind a closed clock gate. From an all-X start the
        gate enable is X, so ``chs_tready`` and ``cw_valid`` stay X after any length of reset. From a
@@ -77,7 +79,7 @@ every run it names has passed.
      - Every clock gate is enabled during reset. The minimum reset length is 16 cycles, which covers
        the reset and apply pipelines.
      - ``+test=reset``
-     - open
+     - closed
    * - DR7
      - The kit's SRAM models OR each write into the old word, drive X while not enabled and wipe the
        array on an unknown address. A precoder rewritten two slots later reads back as the OR of both,
@@ -86,14 +88,14 @@ every run it names has passed.
      - The project simulates both SRAMs with its own behavioural models under the macros' names.
        Every SRAM address and write-enable source is reset.
      - ``+test=store``, ``+test=flip``
-     - open
+     - closed
    * - DR8
      - At C = 2 the later beats of an RE add 3 cycles, not 1, so the apply latency is 11 against 10.
      - medium
      - Sum, round and saturate share one stage at every C, which gives 8 cycles at C = 4 and 10 at
        C = 2.
      - ``+test=sustained``, also on a copy built with ``COLUMNS = 2``
-     - open
+     - closed
    * - DR9
      - A codebook or schedule write and the read started by ``tmg_symbol`` need the same single-port
        SRAM in one cycle, and the plan gave no winner, wait or data.
@@ -101,7 +103,7 @@ every run it names has passed.
      - The read wins and ingest holds its beat with ``chs_tready`` low. A codeword burst started in
        cycle ``t`` uses every write accepted up to cycle ``t`` and none later.
      - ``+test=beam``
-     - open
+     - closed
    * - DR10
      - A ``cfg_shift`` change between the phases of an RE gives chains 0 to 3 and 4 to 7 different
        shifts. An enable or a reset release in mid-symbol counts the next RE as RE 0 and offsets
@@ -110,27 +112,27 @@ every run it names has passed.
      - Enable and shift are shadowed and load with an honoured ``sym_first``. A disable lets the
        symbol finish. After reset or an enable the slice discards REs up to one with ``sym_first``.
      - ``+test=config``, ``+test=reset``
-     - open
+     - closed
    * - DR11
      - A missing ``tmg_slot`` drives the 14-entry schedule index to 14, an unknown codebook address,
        which the kit model answers by wiping the codebook.
      - low
      - The schedule position wraps at 14.
      - ``+test=beam``
-     - open
+     - closed
    * - DR12
      - ``tmg_symbol`` pulses fewer than 8 cycles apart overlap the 8 codeword beats.
      - low
      - A ``tmg_symbol`` while a burst is going out is ignored and does not move the position.
      - ``+test=beam``
-     - open
+     - closed
    * - DR13
      - A zero or near-zero channel column asks for the reciprocal square root of zero, for which the
        plan gave no result.
      - low
      - A column norm below 256 ends the job with an all-zero precoder, bit-exact in the model.
      - ``+test=qr``
-     - open
+     - closed
    * - R1
      - With the flip set frozen at the group 0 fetch, a burst in flight then or started later leaves
        its group out. A group whose precoder is written late in every slot, as happens when its
@@ -139,7 +141,7 @@ every run it names has passed.
      - No frozen set. Every pending group flips at the slot start, and a late write to group 0
        updates its alternate copy.
      - ``+test=flip``
-     - open
+     - closed
    * - R2
      - ``W = Q R^-H`` gives ``H^H W = I``, but a downlink precoder from uplink records needs
        ``H^T W`` to be a real multiple of the identity. With complex channels the layers leak into
@@ -148,7 +150,7 @@ every run it names has passed.
      - ``W = conj(Q R^-H)``. The bench checks ``H^T W`` with complex channels, and the model is
        bit-exact to the interface specification.
      - ``+test=qr``
-     - open
+     - closed
    * - R3
      - A record waiting in the QR queue, or a job running on it, finished after a precoder load for
        the same group and overwrote the loaded precoder with an older one.
@@ -156,11 +158,11 @@ every run it names has passed.
      - A precoder load clears the group's fresh bit and cancels its job if the result has not started
        to be written, so only a record received after the load replaces it.
      - ``+test=qr``
-     - open
+     - closed
    * - R4
      - After a reset in mid-packet, the rest of that packet's payload reached the parser as if it
        were a header, and a payload beat could pass as a valid packet.
      - medium
      - After reset the ingest discards every beat up to and including the first ``chs_tlast``.
      - ``+test=ingest``, ``+test=reset``
-     - open
+     - closed
