@@ -55,6 +55,7 @@
       "+test=config",
       "+test=beam",
       "+test=qr",
+      "+test=backlog",
       "+test=ingest",
       "+test=store",
       "+test=random +seed=1",

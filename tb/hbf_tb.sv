@@ -1324,6 +1324,118 @@ module hbf_tb;
     if (model.groups[2][9].words[model.groups[2][9].last_index()] != loaded) fail("bench: group 9 bookkeeping");
   endtask
 
+  // TEST: BACKLOG
+  // A record is allowed one job at the stated average of 581 cycles for itself and for every record
+  // ahead of it in the stated order, and two more for reading it in and writing its precoder out.
+  function automatic longint job_deadline(longint arrived, int jobs_ahead);
+    return arrived + longint'(jobs_ahead + 3) * QR_BUDGET;
+  endfunction
+
+  // First slot start of slice k at or after the given cycle, with back-to-back symbols.
+  function automatic longint slot_after(int k, longint at);
+    int n;
+    n = 1;
+    while (planned_slot(k, n) < at) n++;
+    return planned_slot(k, n);
+  endfunction
+
+  task automatic test_backlog();
+    localparam int LEAD_GROUP = 59;
+    localparam int HIGH_GROUPS = 6;      // 60 to 65
+    localparam int LOW_GROUPS = 12;      // 0 to 11
+    localparam int LOAD_FIRST = 20;
+    localparam int LOAD_GROUPS = 39;     // 20 to 58
+    hbf_packet lead;
+    hbf_packet high [HIGH_GROUPS];
+    hbf_packet low [LOW_GROUPS];
+    int group_number;
+    longint send_at;
+    longint arrived;
+    longint high_by;
+    longint done_by;
+    int loads_sent;
+    int symbols;
+
+    symbols = 22;
+    max_cycles = longint'(symbols + 2) * SYMBOL_CYCLES;
+    bring_up(4'hf, {4{4'd7}});
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, symbols, 1);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 1);
+    end
+
+    // EVERY GROUP, RECORD THEN LOAD
+    // Records go up from a start group and loads come back down, so that most records still wait
+    // when their load arrives. Each load must clear its own fresh bit, or the record would replace
+    // it later. The engine serves the first groups before their loads, so a second pass starts
+    // half way round.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < GROUPS; n++) begin
+        group_number = (n + pass * GROUPS / 2) % GROUPS;
+        for (int k = 0; k < SLICES; k++) begin
+          void'(send(record_packet(k, group_number, random_word(rng, 2048))));
+        end
+      end
+      for (int n = GROUPS - 1; n >= 0; n--) begin
+        group_number = (n + pass * GROUPS / 2) % GROUPS;
+        for (int k = 0; k < SLICES; k++) begin
+          void'(send(load_packet(k, group_number, random_word(rng, 2048))));
+        end
+      end
+      drain_stream();
+    end
+    step(2 * QR_BUDGET);
+
+    // ORDER WITHIN A SLICE, WITH THE STORE PORT SHARED
+    // Group 59 is served alone, so the search starts after it. Records for groups 60 to 65 and then
+    // for groups 0 to 11 follow at once, and the high groups must go first. They are placed so that
+    // a slot starts just after the high groups are due. Loads to other groups of the same slice keep
+    // the ingest on the store port while the engine reads and writes.
+    for (int k = 0; k < SLICES; k++) begin
+      lead = send(record_packet(k, LEAD_GROUP, random_word(rng, 2048)));
+      wait_sent(lead);
+      model.groups[k][LEAD_GROUP].settle(job_deadline(lead.last_time(), 0));
+
+      send_at = slot_after(k, cycle + job_deadline(0, HIGH_GROUPS - 1) + 3 * QR_BUDGET) -
+                job_deadline(0, HIGH_GROUPS - 1) - 2 * HIGH_GROUPS;
+      for (int n = 0; n < HIGH_GROUPS; n++) begin
+        high[n] = send(record_packet(k, GROUPS - HIGH_GROUPS + n, random_word(rng, 2048)), send_at);
+      end
+      for (int n = 0; n < LOW_GROUPS; n++) begin
+        low[n] = send(record_packet(k, n, random_word(rng, 2048)), send_at);
+      end
+      wait_sent(low[LOW_GROUPS - 1]);
+      arrived = high[0].last_time();
+      high_by = job_deadline(arrived, HIGH_GROUPS - 1);
+      for (int n = 0; n < HIGH_GROUPS; n++) begin
+        model.groups[k][GROUPS - HIGH_GROUPS + n].settle(high_by);
+      end
+      done_by = job_deadline(arrived, HIGH_GROUPS + LOW_GROUPS - 1);
+      for (int n = 0; n < LOW_GROUPS; n++) begin
+        model.groups[k][n].settle(done_by);
+      end
+
+      loads_sent = 0;
+      while (cycle < done_by) begin
+        if (stream_queue.size() < 2) begin
+          void'(send(load_packet(k, LOAD_FIRST + loads_sent % LOAD_GROUPS, random_word(rng, 2048))));
+          loads_sent++;
+        end
+        step();
+      end
+      drain_stream();
+      $display("backlog: slice %0d, high groups due by cycle %0d before the slot at %0d, %0d loads beside them",
+               k, high_by, slot_after(k, high_by), loads_sent);
+      if (slot_after(k, high_by) - high_by > 2 * QR_BUDGET) fail("bench: no slot start just after the high groups are due");
+    end
+
+    settle_all(cycle + LOAD_DELAY);
+    wait_settled();
+    finish_test();
+  endtask
+
   // TEST: INGEST
   task automatic test_ingest();
     hbf_packet p;
@@ -1670,6 +1782,7 @@ module hbf_tb;
       "config":    test_config();
       "beam":      test_beam();
       "qr":        test_qr();
+      "backlog":   test_backlog();
       "ingest":    test_ingest();
       "store":     test_store();
       "random":    test_random();
