@@ -15,13 +15,14 @@ columns as bands below them.
 
 The design is **not signed off**. The slice signs off alone (`SIGNOFF PASS`, slice sign-off 2 in
 `runs/runs.rst`). The top is routed to a merged GDS with its four slices, and its first whole
-sign-off run failed eight checks, which stand in `signoff/pending` with their figures. The table
+sign-off run failed eight checks. Those still open stand in `signoff/pending` with their figures; the
+setup miss and the control mutants have since cleared. The table
 gives the targets against the figures of the runs named in its last column; `runs/runs.rst` names
 the commit of each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 | slice +17.5 ps; top -4.4 ps (17 endpoints) | slice sign-off 2, top sign-off 1 |
+| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 | slice +17.5 ps; top -4.4 ps (17 endpoints) in its first run, met in the CI build of commit 23d6167 | slice sign-off 2, top sign-off 1, CI layout check |
 | hold slack, FF | at least 0 | slice +7.5 ps; top +6.8 ps | slice sign-off 2, top sign-off 1 |
 | symbol_cycles | at most 6,336 | 6,336 | bench `+test=sustained` |
 | qr_group_cycles | at most 581 | 347 | bench `+test=sustained` |
