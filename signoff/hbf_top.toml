@@ -37,9 +37,9 @@ lib = { slow = "build/hbf_slice/$slice_flow/hbf_slice_slow.lib", typical = "buil
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement, and each slice chain is fed from a segment of top flops"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 # POWER
 [power]
