@@ -86,6 +86,11 @@ export HBF_SDC_FILE = $(SDC_FILE)
 # Hold keeps 10 ps in hand, as in the slice. Every port path is padded for hold against 5% of the
 # insertion delay on either side, and a larger margin costs the symbol inputs their setup slack.
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired with 30 ps in hand. At 0 the symbol inputs kept hold buffers that routing had
+# made needless (66 ps of hold slack at the fast corner) and missed setup by 4 ps at the slow corner
+# in sign-off's extraction, and at 20 one channel stream input still missed by 1 ps. Setup repair
+# removes such buffers, and hold repair then stops where it would break the setup margin.
+export SETUP_SLACK_MARGIN = 30
 
 # ROUTING
 # Signals stay on M2 to M7. M8 and M9 carry the grid only.

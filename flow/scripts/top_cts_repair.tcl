@@ -3,7 +3,9 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # CODEBOOK CLOCK PINS ON THE REGISTER TREE
-# Each SRAM takes the leaf net of the nearest register that no clock gate stands ahead of.
+# Each SRAM gets a buffer of its own, a copy of the leaf buffer of the nearest register that no clock
+# gate stands ahead of, fed from the same branch. Hung on that leaf itself, the SRAM clock pin slowed
+# the leaf's register clock pins to 81 ps of slew at the typical corner, against 60.
 proc ungated_leaf {net} {
   while 1 {
     if {[llength [$net getBTerms]]} {
@@ -43,6 +45,7 @@ foreach inst [$block getInsts] {
     dict lappend ungated $name [$inst getLocation]
   }
 }
+set index 0
 foreach entry $::codebook_clock_pins {
   lassign $entry name root
   set inst [$block findInst $name]
@@ -50,6 +53,7 @@ foreach entry $::codebook_clock_pins {
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
+  set best_place {}
   set distance 1e18
   dict for {leaf places} $ungated {
     foreach place $places {
@@ -57,16 +61,52 @@ foreach entry $::codebook_clock_pins {
       if {$gap < $distance} {
         set distance $gap
         set best $leaf
+        set best_place $place
       }
     }
   }
   if {$best eq ""} {
     error "no ungated register leaf for $name"
   }
-  [$inst findITerm clk] connect [$block findNet $best]
-  puts [format "%s/clk on %s, %.1f um from its nearest register" $name $best \
+
+  set leaf_net [$block findNet $best]
+  set leaf_driver {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq ""} {
+    error "leaf $best of $name has no driving cell"
+  }
+  set branch {}
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set branch [$iterm getNet]
+    }
+  }
+
+  set master [$leaf_driver getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_codebook_$index]
+  set net [odb::dbNet_create $block clknet_codebook_$index]
+  $net setSigType CLOCK
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$buffer findITerm [$mterm getName]] connect $branch
+    } else {
+      [$buffer findITerm [$mterm getName]] connect $net
+    }
+  }
+  [$inst findITerm clk] connect $net
+  $buffer setLocation [lindex $best_place 0] [lindex $best_place 1]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/clk on %s (%s) beside %s, %.1f um from its nearest register" $name \
+    [$buffer getName] [$master getName] [$leaf_driver getName] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
 }
+global_connect
 
 # BOUNDARY BUDGETS BEHIND THE TREE
 # The port delays count from the mean clock arrival at the registers, which exists only now, so the
