@@ -142,12 +142,13 @@ module hbf_four_state_slice_tb;
     return names;
   endfunction
 
+  // scan_out carries no defined value in the functional mode once the chains are stitched.
   always @(negedge clk_core) begin
     if (cycle >= reset_cycles) begin
       checked++;
       ready_cycles += sym_ready === 1'b1;
       valid_cycles += chain_valid === 1'b1;
-      if ($isunknown({sym_ready, chain_valid, chain_first, chain_sel, st_gnt, st_rvalid, scan_out})) begin
+      if ($isunknown({sym_ready, chain_valid, chain_first, chain_sel, st_gnt, st_rvalid})) begin
         unknown++;
         note_unknown("sym_ready", $isunknown(sym_ready));
         note_unknown("chain_valid", $isunknown(chain_valid));
@@ -155,10 +156,9 @@ module hbf_four_state_slice_tb;
         note_unknown("chain_sel", $isunknown(chain_sel));
         note_unknown("st_gnt", $isunknown(st_gnt));
         note_unknown("st_rvalid", $isunknown(st_rvalid));
-        note_unknown("scan_out", $isunknown(scan_out));
         if (unknown <= 20) begin
-          $display("FOUR-STATE UNKNOWN cycle %0d: sym_ready %b chain_valid %b chain_first %b chain_sel %b st_gnt %b st_rvalid %b scan_out %h",
-                   cycle, sym_ready, chain_valid, chain_first, chain_sel, st_gnt, st_rvalid, scan_out);
+          $display("FOUR-STATE UNKNOWN cycle %0d: sym_ready %b chain_valid %b chain_first %b chain_sel %b st_gnt %b st_rvalid %b",
+                   cycle, sym_ready, chain_valid, chain_first, chain_sel, st_gnt, st_rvalid);
         end
       end
       if (checked == RUN_CYCLES) begin

@@ -173,12 +173,14 @@ module hbf_four_state_tb;
   endfunction
 
   // Outputs are sampled before every rising edge from the one after the last that saw rst_n low.
+  // scan_out follows the last register of its chain once the chains are stitched, and carries no
+  // defined value in the functional mode, so it is not checked.
   always @(negedge clk_core) begin
     if (cycle >= reset_cycles) begin
       checked++;
       ready_cycles += |sym_ready === 1'b1;
       stream_cycles += chs_tready === 1'b1;
-      if ($isunknown({sym_ready, chs_tready, chain_valid, chain_first, chain_sel, cw_valid, cw_addr, scan_out})) begin
+      if ($isunknown({sym_ready, chs_tready, chain_valid, chain_first, chain_sel, cw_valid, cw_addr})) begin
         unknown++;
         note_unknown("sym_ready", $isunknown(sym_ready));
         note_unknown("chs_tready", $isunknown(chs_tready));
@@ -187,10 +189,9 @@ module hbf_four_state_tb;
         note_unknown("chain_sel", $isunknown(chain_sel));
         note_unknown("cw_valid", $isunknown(cw_valid));
         note_unknown("cw_addr", $isunknown(cw_addr));
-        note_unknown("scan_out", $isunknown(scan_out));
         if (unknown <= 20) begin
-          $display("FOUR-STATE UNKNOWN cycle %0d: sym_ready %b chs_tready %b chain_valid %b chain_first %b chain_sel %b cw_valid %b cw_addr %b scan_out %h",
-                   cycle, sym_ready, chs_tready, chain_valid, chain_first, chain_sel, cw_valid, cw_addr, scan_out);
+          $display("FOUR-STATE UNKNOWN cycle %0d: sym_ready %b chs_tready %b chain_valid %b chain_first %b chain_sel %b cw_valid %b cw_addr %b",
+                   cycle, sym_ready, chs_tready, chain_valid, chain_first, chain_sel, cw_valid, cw_addr);
         end
       end
       if (checked == RUN_CYCLES) begin
