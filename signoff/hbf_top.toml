@@ -35,11 +35,14 @@ gds = "build/hbf_slice/results/asap7/hbf_slice/$slice_flow/6_final.gds"
 lib = { slow = "build/hbf_slice/$slice_flow/hbf_slice_slow.lib", typical = "build/hbf_slice/$slice_flow/hbf_slice_typical.lib", fast = "build/hbf_slice/$slice_flow/hbf_slice_fast.lib" }
 
 # SCAN
+# The top's scan segments drive the slices' scan inputs in the layout, where the RTL takes them
+# straight from the ports. The slice's own sign-off proves that with scan_en at 0 its scan inputs
+# reach no register or output, so the functional comparison holds them at 0 in both designs.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
+reason = "scan flops are swapped after the floorplan and stitched after global placement, with segments of the top's flops ahead of the slices' chains"
 
 # POWER
 [power]
