@@ -63,6 +63,7 @@ module hbf_qr (
 
   buffer_t              buffer_state;
   logic [WORD_BITS-1:0] buffer;
+  logic [31:0][ST_DATA-1:0] buffer_beats;      // padded to a power of two for the beat select
   logic [4:0]           beat;
   logic [1:0]           fetch_slice;
   logic [6:0]           fetch_group;
@@ -362,6 +363,10 @@ module hbf_qr (
     end
   end
 
+  // The write burst reads its beats from a copy padded to 32, so that a beat count past the end,
+  // which only a power-up state can hold, selects zero rather than an unknown value.
+  assign buffer_beats = {256'd0, buffer};
+
   // REQUESTER PORTS
   // Every requester output is a register. A burst starts in the cycle after qr_gnt was seen high.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_port
@@ -393,7 +398,7 @@ module hbf_qr (
           qr_we[slice] <= 1'b1;
           qr_addr[ST_ADDR*slice +: ST_ADDR] <= {1'b1, store_group};
           qr_beat[BEAT_BITS*slice +: BEAT_BITS] <= beat;
-          qr_wdata[ST_DATA*slice +: ST_DATA] <= buffer[ST_DATA*beat +: ST_DATA];
+          qr_wdata[ST_DATA*slice +: ST_DATA] <= buffer_beats[beat];
         end else if (read_start && read_slice == 2'(slice)) begin
           qr_req[slice] <= 1'b1;
           qr_addr[ST_ADDR*slice +: ST_ADDR] <= {1'b0, read_group};

@@ -389,7 +389,7 @@ module hbf_qr_engine (
 
   // COEFFICIENTS AND ROOTS
   always_ff @(posedge clk_core) begin
-    if (dot_valid && !result_tag[4]) begin
+    if (dot_valid && !result_tag[4] && result_tag[2:0] < 3'd6) begin
       coefficient_re[result_tag[2:0]] <= dot_re[29:14];
       coefficient_im[result_tag[2:0]] <= dot_im[29:14];
     end

@@ -19,6 +19,7 @@ module hbf_qr_pick (
   logic [6:0] step;
   logic [6:0] arrive_distance;
   logic [6:0] group_distance;
+  logic [127:0] fresh_padded;                  // padded to a power of two for the group select
 
   function automatic logic [6:0] following(input logic [6:0] value);
     return value == 7'd65 ? 7'd0 : value + 7'd1;
@@ -28,7 +29,8 @@ module hbf_qr_pick (
     return value >= origin ? value - origin : value + 7'd66 - origin;
   endfunction
 
-  assign found = fresh[group];
+  assign fresh_padded = {62'd0, fresh};
+  assign found = fresh_padded[group];
   assign start = following(last);
   assign step = following(group);
   assign arrive_distance = distance(arrive_group, start);
