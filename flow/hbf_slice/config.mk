@@ -40,6 +40,7 @@ export TAPCELL_TCL = $(HBF_LEVEL_DIR)/tapcell.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(HBF_LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(HBF_SCRIPTS)/slice_sram_vias.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HBF_SCRIPTS)/scan_stitch.tcl

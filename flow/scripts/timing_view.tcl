@@ -10,7 +10,15 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# MACROS OF THE LEVEL
+# The SRAMs have one view for every corner, a hardened block one of its own for each.
+foreach lib $::env(HBF_MACRO_LIBS) {
+  if {![file exists $lib]} {
+    error "macro view $lib is missing"
+  }
+  read_liberty $lib
+}
 read_db $::env(HBF_ODB)
 
 set ::clock_tree_built 1
