@@ -37,13 +37,12 @@ TOP_LIBS := $(CELL_LIBS) $(ASAP7_LIB)/fakeram7_256x256.lib
 TOP_BOXES := hbf_slice
 
 # UNKNOWN VALUES OF THE RTL
-# The top reads past the end of two arrays (fresh[group] in the QR pick, with a 7-bit group over 66
-# entries, and buffer[32*beat +: 32] in the QR store writer, with a 5-bit beat over 24 beats). Mode
-# replace lets the RTL power up in any state, and from such a state these reads give x, so the top is
-# proved with an x of the RTL allowed to take any value. The slice has no such read and is held to
-# every x.
+# Mode replace lets the RTL power up in any state, so a read whose index can pass the end of its
+# array would give x from such a state. No read of either level can. The QR pick and the QR store
+# writer of the top select from copies padded to a power of two, which read zero past the end, so
+# both levels are held to every x of the RTL.
 SLICE_GOLDEN_X := free
-TOP_GOLDEN_X := dont_care
+TOP_GOLDEN_X := free
 
 # RTL of a level, as its design file lists it
 rtl_files = $(shell echo 'package require json; puts [dict get [json::json2dict [read [open $(HBF_ROOT)/designs/$(1).json]]] files]' | tclsh)

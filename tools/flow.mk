@@ -104,27 +104,30 @@ IMAGE_LEFS ?=
 placed: place
 	mkdir -p $(VIEWS)
 	cd $(HBF_ROOT) && HBF_ODB=$(RESULTS)/3_place.odb HBF_DEF=$(VIEWS)/placed.def HBF_LEF=$(PLACED_LEF) \
-	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/slice_views.tcl > $(VIEWS)/views.log 2>&1
+	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/abstract_views.tcl > $(VIEWS)/views.log 2>&1
 	cd $(HBF_ROOT) && QT_QPA_PLATFORM=offscreen HBF_DEF=$(VIEWS)/placed.def HBF_IMAGE=$(VIEWS)/placed.png \
 	  HBF_LEFS="$(IMAGE_LEFS)" $(PICTURE_EXE) -exit -no_splash $(IMAGE_SCRIPT) > $(VIEWS)/image.log 2>&1
 
 # TIMING VIEWS OF THE ROUTED LEVEL
 # One Liberty view a corner for the level above, each in a session of its own, with the constraints
-# of the flow but no input drivers.
+# of the flow but no input drivers. VIEW_MACRO_LIBS names the macros' views, with CORNER standing for
+# the view's name (slow, typical or fast).
 VIEW_CORNERS := slow:SS typical:TT fast:FF
+VIEW_MACRO_LIBS ?= $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # The routed abstract of the level (pins and the obstructions of M1 to M6) goes with the views.
 .PHONY: views
 views: finish
 	mkdir -p $(VIEWS)
 	cd $(HBF_ROOT) && HBF_ODB=$(RESULTS)/6_final.odb HBF_LEF=$(VIEWS)/$(LEVEL).lef \
-	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/slice_views.tcl > $(VIEWS)/abstract.log 2>&1
+	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/abstract_views.tcl > $(VIEWS)/abstract.log 2>&1
 	for entry in $(VIEW_CORNERS); do \
 	  name=$${entry%%:*}; corner=$${entry##*:}; \
 	  (cd $(HBF_ROOT) && HBF_TIMING_VIEWS=1 HBF_CORNER=$$corner HBF_ODB=$(RESULTS)/6_final.odb \
 	    HBF_SPEF=$(RESULTS)/6_final.spef HBF_SDC=$(SDC) HBF_CELL=$(LEVEL) HBF_VIEW_NAME=$(LEVEL)_$$name \
-	    HBF_VIEW=$(VIEWS)/$(LEVEL)_$$name.lib $(OPENROAD_EXE) -exit -threads $(THREADS) \
-	    flow/scripts/slice_timing_view.tcl > $(VIEWS)/view_$$name.log 2>&1) || exit 1; \
+	    HBF_VIEW=$(VIEWS)/$(LEVEL)_$$name.lib HBF_MACRO_LIBS="$(subst CORNER,$$name,$(VIEW_MACRO_LIBS))" \
+	    $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/timing_view.tcl > $(VIEWS)/view_$$name.log 2>&1) \
+	    || exit 1; \
 	done
 
 # TOOLS ON THE MACHINE
