@@ -130,6 +130,23 @@ views: finish
 	    || exit 1; \
 	done
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of the routed level, gathered in
+# one folder for integration. The SDC sources the clock file beside it.
+HANDOFF := $(HBF_ROOT)/build/handoff/$(LEVEL)
+
+.PHONY: handoff
+handoff: views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(LEVEL).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(VIEWS)/$(LEVEL).lef $(HANDOFF)/$(LEVEL).lef
+	for entry in $(VIEW_CORNERS); do cp $(VIEWS)/$(LEVEL)_$${entry%%:*}.lib $(HANDOFF)/; done
+	cp $(SDC) $(HBF_ROOT)/constraints/clocks.sdc $(HANDOFF)/constraints/
+	ls -l $(HANDOFF) $(HANDOFF)/constraints
+
 # TOOLS ON THE MACHINE
 .PHONY: tools-check
 tools-check:
