@@ -5,7 +5,7 @@ SLICE_VIEWS := build/hbf_slice/base
 TOP_VIEWS := build/hbf_top/base
 CI := build/ci
 
-.PHONY: test bench slice top early floorplan-check layout equiv checks tools-check clean
+.PHONY: test bench slice top early floorplan-check layout equiv checks handoff signoff tools-check clean
 .DEFAULT_GOAL := test
 
 # CI
@@ -45,6 +45,22 @@ equiv: slice top
 
 # OWN CHECKS
 checks: slice top
+	$(MAKE) -C checks all
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of each level, in build/handoff.
+handoff: slice top
+	$(MAKE) -C flow/hbf_slice handoff
+	$(MAKE) -C flow/hbf_top handoff
+
+# SIGN-OFF
+# Every level from an empty build folder to GDS and its views, the whole sign-off run of each level,
+# slice first, and the project's own checks.
+signoff:
+	$(MAKE) clean
+	$(MAKE) handoff
+	signoff run signoff/hbf_slice.toml
+	signoff run signoff/hbf_top.toml
 	$(MAKE) -C checks all
 
 tools-check:

@@ -19,6 +19,9 @@ IMAGE_SCRIPT := flow/scripts/top_image.tcl
 IMAGE_LEFS := $(SYNTH_MACRO_LEFS)
 FINISH_TARGETS := bumps timing final-image
 
+# The top's own views are timed with the slices' views of the same corner.
+VIEW_MACRO_LIBS := $(SLICE_VIEWS)/hbf_slice_CORNER.lib $(ASAP7)/lib/NLDM/fakeram7_256x256.lib
+
 .DEFAULT_GOAL := placed
 include $(HBF_ROOT)/tools/flow.mk
 
