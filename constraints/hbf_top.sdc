@@ -63,6 +63,12 @@ set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max $other_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# Scan outputs follow the last register of each chain and carry no defined value in the functional
+# mode, where nothing may sample them, so that mode does not time them. The shift mode does.
+if {$mode eq "func"} {
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
 # SCAN ENABLE
 # scan_en is constant in the functional mode and has half of the 10 ns period in shift. The flow times
 # it with no outside delay at the functional period, which is still stricter than shift but gives the
