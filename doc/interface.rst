@@ -113,9 +113,10 @@ interrupted packet, or send a one-beat packet (a register write to an unused add
 its first real packet after a reset.
 
 ``chs_tready`` is low during reset. It also goes low while the ingest transfers a record or precoder
-to a slice (about 30 cycles a packet), and in a cycle in which a codebook or schedule write would
-meet the beam controller's read (see below). The source may hold ``chs_tvalid`` and its data for any
-number of cycles.
+to a slice, and in a cycle in which a codebook or schedule write would meet the beam controller's
+read (see below). The source may hold ``chs_tvalid`` and its data for any number of cycles. While
+the slice's store port is free, a record or precoder packet holds ``chs_tready`` low for 32 cycles
+after its last beat, so back-to-back packets of four beats are taken at most 36 cycles apart.
 
 Registers
 ---------

@@ -12,6 +12,7 @@ module hbf_tb;
   localparam int RESET_REACH = 4;                      // pin register and the 3-cycle reset pipeline
   localparam int WAKE_CYCLES = 32;
   localparam int LOAD_SPACING = 37;                    // last beats of back-to-back precoder loads
+  localparam int LOAD_RATE = 36;                       // the same with the store ports free
   localparam int QR_BUDGET = 581;
 
   // CLOCK AND PORTS
@@ -104,6 +105,7 @@ module hbf_tb;
   int           source_wait [SLICES];
   longint       offered_res [SLICES];
   hbf_random    data_rng [SLICES];
+  symbols_t     virus_symbols [SLICES];
   logic [SLICES-1:0] re_taken;
 
   // channel stream
@@ -452,7 +454,10 @@ module hbf_tb;
     sym_slot[k] = (n == 0 && current[k].first && current[k].slot) ||
                   (n == current[k].stray_first && current[k].stray_slot);
     if (current[k].data == DATA_VIRUS) begin
-      sym_data[SYM_WORD * k +: SYM_WORD] = virus_symbols(offered_res[k]);
+      // Symbols hold for a group, so that the products turn over on every phase. Symbols that change
+      // with every RE would leave the products alike in the phases at each RE boundary.
+      if (offered_res[k] % RES_PER_GROUP == 0) virus_symbols[k] = random_symbols(data_rng[k]);
+      sym_data[SYM_WORD * k +: SYM_WORD] = virus_symbols[k];
     end else begin
       sym_data[SYM_WORD * k +: SYM_WORD] = random_symbols(data_rng[k]);
     end
@@ -771,6 +776,7 @@ module hbf_tb;
   // TEST: VIRUS
   task automatic test_virus();
     localparam int WINDOW = 20000;
+    localparam int RECORD_EVERY = 6;
     hbf_packet p;
     longint window_start;
     longint window_end;
@@ -784,18 +790,18 @@ module hbf_tb;
     bring_up(4'hf, {4{4'd8}});
     write_register(REG_EXERCISE, 32'h1);
 
-    // codebook entries whose bits all swap from one beam to the next
+    // codeword beats that toggle every bit, on every beam
     for (int e = 0; e < SCHEDULE_ENTRIES; e++) begin
       for (int pol = 0; pol < 2; pol++) begin
         void'(send(schedule_packet(pol, e, e)));
-        void'(send(codebook_packet(pol, e, (e + pol) % 2 ? {64{4'h5}} : {64{4'ha}})));
+        void'(send(codebook_packet(pol, e, virus_entry(e))));
       end
     end
 
-    // every group on a full-scale precoder before the apply starts
+    // every group on a virus precoder before the apply starts
     for (int g = 0; g < GROUPS; g++) begin
       for (int k = 0; k < SLICES; k++) begin
-        p = send(load_packet(k, g, virus_word((g + k) % 2)));
+        p = send(load_packet(k, g, virus_word(32'(rng.next()))));
       end
     end
     wait_sent(p);
@@ -815,22 +821,20 @@ module hbf_tb;
       if ((t - window_start) % (SEQUENCE_CYCLES * SCHEDULE_ENTRIES) == 2) pulse_slot(t);
     end
 
-    // Loads keep the stream, ingest and store busy with the sign swapped on every round. Groups 60 to
-    // 65 take records instead, one packet in six, which is more than the QR engine can take.
+    // Loads keep the stream, ingest and store busy. Groups 60 to 65 take full-range records instead,
+    // one packet in RECORD_EVERY, which is more than the QR engine can take.
     packets = 0;
     loads_sent = 0;
     records_sent = 0;
     while (cycle < window_end) begin
       if (stream_queue.size() < 2) begin
-        if (packets % 6 == 5) begin
-          void'(send(record_packet(records_sent % SLICES, 60 + (records_sent / SLICES) % 6,
-                                   orthogonal_record(records_sent))));
+        if (packets % RECORD_EVERY == RECORD_EVERY - 1) begin
+          void'(send(record_packet(records_sent % SLICES, 60 + (records_sent / SLICES) % 6, random_word(rng, 2048))));
           records_sent++;
         end else begin
           slice_number = loads_sent % SLICES;
           group_number = (loads_sent / SLICES) % 60;
-          void'(send(load_packet(slice_number, group_number,
-                                 virus_word((group_number + slice_number + 1 + loads_sent / (SLICES * 60)) % 2))));
+          void'(send(load_packet(slice_number, group_number, virus_word(32'(rng.next())))));
           loads_sent++;
         end
         packets++;
@@ -1110,15 +1114,16 @@ module hbf_tb;
     step(LOAD_DELAY);
 
     // Symbols 0 to 5. Slices 0 and 2 see a stray sym_first with sym_slot in symbol 1 and are disabled
-    // for symbol 3. Slices 1 and 3 are disabled for symbol 2 and run symbol 4 unmarked. No disabling
-    // RE carries sym_slot.
+    // for symbol 3. Slices 1 and 3 see stray ones inside group 0, on RE 1 of symbol 0 and RE 47 of
+    // symbol 1, are disabled for symbol 2 and run symbol 4 unmarked. No disabling RE carries sym_slot.
     delay = '{0, 3, 8, 13};
     for (int k = 0; k < SLICES; k++) begin
       for (int n = 0; n < 6; n++) begin
         s.res = RES_PER_SYMBOL;
         s.first = !(n == 4 && k % 2 == 1);
         s.slot = n == 0 || n == 5 || (n == 4 && k % 2 == 0) || (n == 3 && k % 2 == 1);
-        s.stray_first = (n == 1 && k % 2 == 0) ? 1000 : -1;
+        if (k % 2 == 0) s.stray_first = n == 1 ? 1000 : -1;
+        else s.stray_first = n == 0 ? 1 : (n == 1 ? RES_PER_GROUP - 1 : -1);
         s.stray_slot = 1;
         s.data = DATA_RANDOM;
         s.gap = n == 0 ? delay[k] : 0;
@@ -1448,12 +1453,14 @@ module hbf_tb;
     int bad_groups [4];
     int bad_entries [3];
     int unused [4];
+    hbf_packet loads[$];
+    longint spacing;
 
     max_cycles = 7 * SYMBOL_CYCLES + 20000;
     bring_up(4'hf, {4{4'd7}});
     for (int k = 0; k < SLICES; k++) begin
       for (int g = 0; g < 8; g++) begin
-        void'(send(load_packet(k, g, random_word(rng, 2048))));
+        loads.push_back(send(load_packet(k, g, random_word(rng, 2048))));
       end
     end
     for (int e = 0; e < SCHEDULE_ENTRIES; e++) begin
@@ -1463,6 +1470,17 @@ module hbf_tb;
       end
     end
     drain_stream();
+
+    // BACK-TO-BACK LOADS
+    // With the engine idle a load costs its four beats and 32 cycles of chs_tready low for the transfer.
+    // A slower ingest would also leave the flip sweep without its cycle of margin.
+    spacing = 0;
+    for (int n = 1; n < loads.size(); n++) begin
+      if (loads[n].last_time() - loads[n - 1].last_time() > spacing) spacing = loads[n].last_time() - loads[n - 1].last_time();
+    end
+    $display("ingest: back-to-back loads taken at most %0d cycles apart", spacing);
+    if (spacing > LOAD_RATE) fail($sformatf("back-to-back loads taken %0d cycles apart, more than %0d", spacing, LOAD_RATE));
+
     step(LOAD_DELAY);
     for (int k = 0; k < SLICES; k++) begin
       add_symbols(k, 5, 1);
@@ -1590,6 +1608,7 @@ module hbf_tb;
 
   // TEST: STORE
   task automatic test_store();
+    localparam int RECORD_LEAD = 100;
     word_t first_words [SLICES][3];
 
     max_cycles = 7 * SYMBOL_CYCLES + 20000;
@@ -1601,8 +1620,8 @@ module hbf_tb;
     wait_slot(SLICES - 1, 1);
 
     // Group 10 is loaded in three slots in a row, the third time with the complement of the first, into
-    // the bank that held the first. Group 20 is loaded in the first slot and again two slots later.
-    // Groups 40 to 65 are never loaded.
+    // the bank that held the first. Groups 0 and 20 are loaded in the first slot and again two slots
+    // later. Groups 40 to 65 are never loaded.
     for (int k = 0; k < SLICES; k++) begin
       first_words[k][0] = random_word(rng, 2048);
       first_words[k][1] = random_word(rng, 2048);
@@ -1614,6 +1633,16 @@ module hbf_tb;
     wait_slot(SLICES - 1, 2);
     for (int k = 0; k < SLICES; k++) begin
       void'(send(load_packet(k, 10, random_word(rng, 2048))));
+    end
+
+    // Group 0 also gets a load in the second slot and then a record that reaches the slice just before
+    // the third slot starts. The slot must flip to the load, although the record and the engine's read
+    // of it pass through the store after the load. The engine's precoder comes after the slot start.
+    for (int k = 0; k < SLICES; k++) begin
+      void'(send(load_packet(k, 0, random_word(rng, 2048))));
+    end
+    for (int k = SLICES - 1; k >= 0; k--) begin
+      void'(send_ending(record_packet(k, 0, random_word(rng, 2048)), planned_slot(k, 3) - RECORD_LEAD - 40 * k));
     end
     wait_slot(0, 3);
     wait_slot(SLICES - 1, 3);

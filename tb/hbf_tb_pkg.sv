@@ -130,47 +130,26 @@ package hbf_tb_pkg;
     return symbols_t'({rng.next(), rng.next()});
   endfunction
 
-  // Full-scale coefficients whose signs alternate from element to element and between polarities.
-  function automatic word_t virus_word(int polarity);
+  // Precoder whose store beats alternate with their complement, and whose chains 4 to 7 are the
+  // complements of chains 0 to 3, so that the beats toggle every bit on the store port and the apply
+  // columns see new coefficients in every phase.
+  function automatic word_t virus_word(logic [ST_DATA-1:0] pattern);
     word_t w;
-    bit positive;
-    w = '0;
-    for (int i = 0; i < CHAINS; i++) begin
-      for (int k = 0; k < LAYERS; k++) begin
-        positive = ((i + k + polarity) % 2) == 0;
-        w = with_element(w, i, k, positive ? 2047 : -2048, positive ? -2048 : 2047);
-      end
+    for (int b = 0; b < ST_BEATS / 2; b++) begin
+      w[ST_DATA * b +: ST_DATA] = b % 2 ? ~pattern : pattern;
+      w[ST_DATA * (b + ST_BEATS / 2) +: ST_DATA] = b % 2 ? pattern : ~pattern;
     end
     return w;
   endfunction
 
-  // Full-scale symbols that swap sign on every RE, so that every input bit toggles.
-  function automatic symbols_t virus_symbols(longint re_number);
-    symbols_t x;
-    bit positive;
-    x = '0;
-    for (int k = 0; k < LAYERS; k++) begin
-      positive = ((re_number + k) % 2) == 0;
-      x[20 * k +: 10] = positive ? 10'sd511 : -10'sd512;
-      x[20 * k + 10 +: 10] = positive ? -10'sd512 : 10'sd511;
+  // Codebook entry whose codeword beats alternate with their complement, starting from the opposite
+  // beat on odd beams.
+  function automatic entry_t virus_entry(int beam);
+    entry_t value;
+    for (int b = 0; b < 4; b++) begin
+      value[CW_DATA * b +: CW_DATA] = (b + beam) % 2 ? {16{4'h5}} : {16{4'ha}};
     end
-    return x;
-  endfunction
-
-  // Walsh columns of equal norm, whose precoder is dense and large.
-  function automatic word_t orthogonal_record(int variant);
-    word_t w;
-    int sign;
-    int amplitude;
-    w = '0;
-    amplitude = 1500 + 40 * (variant % 8);
-    for (int i = 0; i < CHAINS; i++) begin
-      for (int k = 0; k < LAYERS; k++) begin
-        sign = ($countones(i & (k ^ (variant % 8))) % 2) == 0 ? 1 : -1;
-        w = with_element(w, i, k, sign * amplitude, (variant % 2) ? sign * amplitude : -sign * amplitude);
-      end
-    end
-    return w;
+    return value;
   endfunction
 
   // CONJUGATE RULE
