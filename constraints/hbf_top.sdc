@@ -63,9 +63,10 @@ set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max $other_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# Scan outputs follow the last register of each chain and carry no defined value in the functional
-# mode, where nothing may sample them, so that mode does not time them. The shift mode does.
+# SCAN OUTPUTS IN THE FUNCTIONAL MODE
 if {$mode eq "func"} {
+  # Scan outputs follow the last register of each chain and carry no defined value in the functional
+  # mode, where nothing may sample them, so that mode does not time them. The shift mode does.
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
