@@ -248,6 +248,23 @@ four-state: $(FOUR_STATE)/rtl.f $(FOUR_STATE)/slice.f $(FOUR_STATE)/top.f
 	fi; \
 	exit $$failed
 
+# IR MAPS
+# Pictures of the static drop on each rail, drawn from the whole sign-off runs of both levels into
+# runs/. Sign-off reads the drop at the SS corner's supply of 0.63 V.
+IR_SUPPLY_V := 0.63
+IR_RUNS ?= $(ROOT)/build/signoff
+
+.PHONY: ir-maps
+ir-maps:
+	@cd $(ROOT); \
+	for level in hbf_slice hbf_top; do \
+	  for net in VDD VSS; do \
+	    python3 checks/ir_map.py $(IR_RUNS)/$$level/ir/$$net.voltage.csv $$net $(IR_SUPPLY_V) \
+	      build/$$level/results/asap7/$$level/$(VARIANT)/6_final.def runs/ir_$${level#hbf_}_$$(tr A-Z a-z <<< $$net).png \
+	      $$([ $$level = hbf_slice ] && echo 0.5) || exit 1; \
+	  done; \
+	done
+
 # SCAN SHIFT
 # The expected number of flops is that of the scan flops in the netlists, each slice copy counted.
 SCAN := $(BUILD)/scan_shift
