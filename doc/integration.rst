@@ -3,14 +3,15 @@ Gopalganj-HBF integration notes
 
 Gopalganj-HBF is delivered as one hard block for the radio-unit chip. It contains the top
 (``hbf_top``) and four copies of the hardened slice (``hbf_slice``), runs on one clock and one pair of
-supplies, and has no pads, PLL or power switches of its own. The outline is about 518 x 324 um, an
-estimate that is fixed when the RTL is frozen. Behaviour at the ports is given in the interface
+supplies, and has no pads, PLL or power switches of its own. The outline is 474.336 x 296.460 um,
+fixed at RTL freeze. Behaviour at the ports is given in the interface
 specification (Gopalganj-HBF interface), and the block's plan in Gopalganj-HBF plan.
 
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout into ``build/handoff/hbf_top`` and
+``build/handoff/hbf_slice``, and ``make signoff`` also runs the whole sign-off of both levels.
 
 ======================  ===================================================================
 view                    contents
@@ -21,10 +22,12 @@ LEF                     abstract of ``hbf_top``, with pins and routing obstructi
 Liberty                 ``hbf_top`` at SS (0.63 V, 100 C), TT and FF
 netlist                 routed Verilog of both levels, scan chains stitched
 SPEF                    extracted parasitics of both levels (ASAP7 has one RC set)
-SDC                     one file per mode, ``func`` and ``shift``
-virus vector            activity of the 20,000-cycle power-virus run of the testbench
-IR maps                 static drop on VDD and on VSS at virus power, top with all slices
+SDC                     one file for both modes, chosen by ``SIGNOFF_MODE`` (``func`` or
+                        ``shift``), with the clock file that it sources
 ======================  ===================================================================
+
+The power-virus activity and the IR maps are written by the sign-off run of the top (its ``power``
+and ``ir`` folders) and are not gathered by ``make handoff``.
 
 The SRAMs are the kit's fakeram macros (``fakeram_256x128`` in the slices, ``fakeram7_256x256`` in
 the top). Their Liberty views are typical only (0.7 V, 25 C) and carry no power. Every SRAM path in
@@ -82,8 +85,8 @@ power is about 335 mW (estimate), or about 530 mA per rail.
 
 - Bumps sit on a 50 um grid over the whole block, VDD and VSS alternating as a checkerboard.
 - Each bump lands on the M9 straps under it with a 20 um landing.
-- The map is derived from the die outline and centred on it. On the present outline it holds 10 by 7
-  bumps, 35 of each rail. The chip must place the block so that this grid falls on its own bump grid.
+- The map is derived from the die outline and centred on it. On the present outline it holds 60
+  bumps, 30 of each rail, each feeding its rail's M9 straps at three points. The chip must place the block so that this grid falls on its own bump grid.
 - Static IR drop is at most 3% per rail at 1.25 times the virus power. The block uses all of it,
   taking the bumps as ideal sources. Drop in the package and on the chip side of the bumps is not
   included.
@@ -110,7 +113,8 @@ Scan
 item            value
 ==============  ====================================================================
 chains          72, ``scan_in[71:0]`` to ``scan_out[71:0]``
-chain owners    chains ``16k`` to ``16k+15`` in slice ``k``, chains 64 to 71 in the top
+chain owners    chains ``16k`` to ``16k+15`` run through a segment of top flops and then
+                the chains of slice ``k``, chains 64 to 71 hold top flops only
 chain length    under about 700 flops each, exact lengths from the netlist
 enable          ``scan_en``, 1 for shift and 0 in function
 shift clock     ``clk_core`` at 100 MHz
@@ -120,4 +124,6 @@ shift budget    50% of the 10 ns period on every port
 The scan flops have only an inverting output, so a bit can leave a chain inverted. The polarity of
 each chain follows from the netlist. Every clock gate passes the clock while ``scan_en`` is high, so
 every register shifts. Capture is timed in the functional mode, in which ``scan_en`` is held at 0 by
-case analysis, so it must stay low whenever the block runs at 1,228.8 MHz.
+case analysis, so it must stay low whenever the block runs at 1,228.8 MHz. ``scan_out`` has no defined
+value in the functional mode and is timed only in ``shift``, so the chip must not sample it in
+function.

@@ -339,6 +339,11 @@ swapped after the floorplan and stitched by location after global placement.
   functional mode holds it at 0 by case analysis.
 - The reset is synchronous and the scan flops have no asynchronous pins, so nothing is asynchronous
   in either mode.
+- ``scan_out`` carries no defined value in the functional mode, so that mode does not time it. The
+  shift mode times every scan port with its budget.
+- The functional comparisons of the top hold the slices' ``scan_in`` pins at 0 as well as
+  ``scan_en``, because the top's segments drive them in the layout and the ports in the RTL. The
+  slice's own proof shows that with ``scan_en`` at 0 they reach nothing.
 
 The minimum reset length is 16 cycles, which covers the reset pipeline and the apply pipeline.
 
@@ -395,3 +400,27 @@ into 72 segments by location: 64 segments each run ahead of one slice chain (``s
 segment, then chain ``j`` of slice ``k``, then ``scan_out[16k+j]``), and 8 segments form the top's own
 chains on ``scan_in[71:64]`` and ``scan_out[71:64]``. The 72 scan ports stay as planned and every chain
 stays under 700 flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The last changes kept every array read and
+write of the QR engine in range from any power-up state, so that the top's equivalence proof holds
+every unknown value, and changed no function. The areas below are those of the placed layouts of
+that RTL (the project's utilization check on ``3_place.odb``), with taps counted as cells and fill
+left out. The outline that joins the limits is the top's die of 474.336 x 296.460 um.
+
+==================  ======================  =================  =====================  ============
+level               standard cells (um2)    macros (um2)       macro contents         die (um)
+==================  ======================  =================  =====================  ============
+``hbf_slice``       6,018                   8,427              6 x 256x128 SRAM       174.312 x
+                                                                                      134.190
+``hbf_top``         6,242                   99,150             4 slices, 2 x 256x256  474.336 x
+                                                                SRAM                   296.460
+block               30,314                  39,294 of SRAM                            474.336 x
+                                                                                      296.460
+==================  ======================  =================  =====================  ============
+
+The block's standard-cell area is the top's and four slices'. Its SRAM area is 24 slice SRAMs of
+1,404.5 um2 and two codebook SRAMs of 2,793 um2.
+
