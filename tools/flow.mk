@@ -41,7 +41,8 @@ $(NETLIST): $(RTL) $(SDC) $(HBF_ROOT)/constraints/clocks.sdc $(HBF_ROOT)/tools/s
 # LAYOUT
 # The stock flow runs on laypnr with the netlist above in place of its own synthesis. The two
 # synthesis results are handed over by copy and marked old (-o), or every call would redo synthesis.
-# Marked old they no longer date the stages behind them, so a new copy removes 1_synth.odb.
+# Marked old they no longer date the stages behind them, so a copy whose content changed removes
+# 1_synth.odb, and one that did not leaves the layout standing.
 # laypnr's tree builder spends skew on timing unless bounded, so skew is held to 40 ps against the
 # 60 ps of a slice, and register clock pins to 70 ps of slew at the slow corner.
 # The top holds its own registers to 25 ps, so that its port registers keep inside sign-off's window
@@ -68,13 +69,11 @@ ORFS = cd $(HBF_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
-	cp $(NETLIST) $@
-	rm -f $(RESULTS)/1_synth.odb
+	if cmp -s $< $@; then touch $@; else cp $< $@; rm -f $(RESULTS)/1_synth.odb; fi
 
 $(RESULTS)/1_2_yosys.sdc: $(SDC)
 	mkdir -p $(RESULTS)
-	cp $(SDC) $@
-	rm -f $(RESULTS)/1_synth.odb
+	if cmp -s $< $@; then touch $@; else cp $< $@; rm -f $(RESULTS)/1_synth.odb; fi
 
 # A level may name further targets of its own Makefile that follow the finished layout.
 FINISH_TARGETS ?=
@@ -83,8 +82,11 @@ FINISH_TARGETS ?=
 floorplan place cts route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) $@
 
+# The flow merges the GDS again on every call, which dates a new file, so the merge runs only when
+# the final DEF is newer than the GDS.
 finish: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
-	$(ORFS) $@
+	$(ORFS) $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	test $(RESULTS)/6_final.gds -nt $(RESULTS)/6_final.def || { $(ORFS) gds; }
 ifneq ($(strip $(FINISH_TARGETS)),)
 	$(MAKE) --no-print-directory $(FINISH_TARGETS)
 endif
@@ -115,20 +117,28 @@ placed: place
 VIEW_CORNERS := slow:SS typical:TT fast:FF
 VIEW_MACRO_LIBS ?= $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# The routed abstract of the level (pins and the obstructions of M1 to M6) goes with the views.
+# The routed abstract of the level (pins and the obstructions of M1 to M6) goes with the views. The
+# views are files dated by the final database, so that a level above is not synthesized again when
+# nothing changed.
+VIEW_FILES := $(VIEWS)/$(LEVEL).lef $(foreach entry,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(firstword $(subst :, ,$(entry))).lib)
+
 .PHONY: views
 views: finish
+	$(MAKE) --no-print-directory $(VIEW_FILES)
+
+$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
-	cd $(HBF_ROOT) && HBF_ODB=$(RESULTS)/6_final.odb HBF_LEF=$(VIEWS)/$(LEVEL).lef \
+	cd $(HBF_ROOT) && HBF_ODB=$< HBF_LEF=$@ \
 	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/abstract_views.tcl > $(VIEWS)/abstract.log 2>&1
-	for entry in $(VIEW_CORNERS); do \
-	  name=$${entry%%:*}; corner=$${entry##*:}; \
-	  (cd $(HBF_ROOT) && HBF_TIMING_VIEWS=1 HBF_CORNER=$$corner HBF_ODB=$(RESULTS)/6_final.odb \
-	    HBF_SPEF=$(RESULTS)/6_final.spef HBF_SDC=$(SDC) HBF_CELL=$(LEVEL) HBF_VIEW_NAME=$(LEVEL)_$$name \
-	    HBF_VIEW=$(VIEWS)/$(LEVEL)_$$name.lib HBF_MACRO_LIBS="$(subst CORNER,$$name,$(VIEW_MACRO_LIBS))" \
-	    $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/timing_view.tcl > $(VIEWS)/view_$$name.log 2>&1) \
-	    || exit 1; \
-	done
+
+$(VIEWS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SDC) \
+  $(foreach entry,$(VIEW_CORNERS),$(subst CORNER,$(firstword $(subst :, ,$(entry))),$(VIEW_MACRO_LIBS)))
+	mkdir -p $(VIEWS)
+	corner=$$(echo "$(VIEW_CORNERS)" | tr ' ' '\n' | sed -n 's/^$*://p'); \
+	test -n "$$corner" && cd $(HBF_ROOT) && HBF_TIMING_VIEWS=1 HBF_CORNER=$$corner HBF_ODB=$(RESULTS)/6_final.odb \
+	  HBF_SPEF=$(RESULTS)/6_final.spef HBF_SDC=$(SDC) HBF_CELL=$(LEVEL) HBF_VIEW_NAME=$(LEVEL)_$* \
+	  HBF_VIEW=$@ HBF_MACRO_LIBS="$(subst CORNER,$*,$(VIEW_MACRO_LIBS))" \
+	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/timing_view.tcl > $(VIEWS)/view_$*.log 2>&1
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of the routed level, gathered in
