@@ -192,8 +192,10 @@ $(POWER)/%.window: $(POWER)/rtl.f
 	test $$(wc -w < $@.new) -eq 2 || { echo "FAIL power-ratio: no window in $(POWER)/$*.rtl.log"; exit 1; }
 	$(call replace_if_changed,$@)
 
-# The activity starts at the rising edge that begins the window's first cycle.
-$(POWER)/%.saif: $(POWER)/%.window $(POWER)/gate.f
+# The activity starts at the rising edge that begins the window's first cycle. The list of files
+# keeps its date while only their content changes, so the bench and the netlists date the run too.
+$(POWER)/%.saif: $(POWER)/%.window $(POWER)/gate.f $(addprefix $(ROOT)/,$(BENCH)) $(ROOT)/checks/power_tb.sv \
+  $(TOP_NETLIST) $(SLICE)/6_final.v
 	read from to < $<; \
 	start_ps=$$(python3 -c "print(round(($$from - 0.5) * $(PERIOD_NS) * 1000))"); \
 	cd $(ROOT) && $(RUN) "activity of $*" 3600 $(POWER)/$*.log POWER -- \

@@ -59,6 +59,16 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 6,131
+   * - slice sign-off 3
+     - hbf_slice
+     - 7e554d1
+     - sign-off, whole run, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,158
    * - top sign-off 1
      - hbf_top
      - fd3b693
@@ -78,3 +88,4 @@ Records
 - `Slice sign-off 1 <slice_signoff_1.rst>`_
 - `Slice sign-off 2 <slice_signoff_2.rst>`_
 - `Top sign-off 1 <top_signoff_1.rst>`_
+- `Slice sign-off 3 <slice_signoff_3.rst>`_

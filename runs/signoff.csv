@@ -2,15 +2,15 @@ name,figure,value
 hbf_slice,bench_apply_latency_cycles,8
 hbf_slice,bench_qr_group_cycles,347
 hbf_slice,bench_symbol_cycles,6336
-hbf_slice,cell_area_um2,6131.04
+hbf_slice,cell_area_um2,6157.99
 hbf_slice,core_area_um2,22729.2
 hbf_slice,die_area_um2,23390.9
 hbf_slice,excepted_endpoints,0
 hbf_slice,exceptions,1
-hbf_slice,hold_slack_ns,0.007496
+hbf_slice,hold_slack_ns,0.007967
 hbf_slice,period_ns,0.8138
-hbf_slice,power_mw,47.6685
-hbf_slice,setup_slack_ns,0.017532
+hbf_slice,power_mw,58.1801
+hbf_slice,setup_slack_ns,0.021598
 hbf_slice,synth_cells,36585
 hbf_slice,timed_endpoints,33252
-hbf_slice,wire_length_um,428879
+hbf_slice,wire_length_um,447047
