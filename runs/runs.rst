@@ -61,7 +61,7 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 6,131
    * - slice sign-off 3
      - hbf_slice
-     - 7e554d1
+     - 99290b1
      - sign-off, whole run, SIGNOFF PASS
      - +21.6
      - 0

@@ -1,7 +1,7 @@
 Slice sign-off 3
 ================
 
-The whole sign-off run of the slice at commit 7e554d1 with the supply vias over the SRAM pins cut
+The whole sign-off run of the slice at commit 99290b1 with the supply vias over the SRAM pins cut
 to one row (``make -C flow/hbf_slice finish placed views``, then ``signoff run
 signoff/hbf_slice.toml -j 4 --record``, 32 minutes). The layout changed only in those vias, the
 bench in its store, config, ingest and virus runs. A first start of this run was stopped, because a
