@@ -8,7 +8,7 @@ BUILD := $(ROOT)/build/checks
 OPENROAD_EXE ?= openroad
 include $(ROOT)/tools/checks.mk
 
-CHECKS := flat-timing clock-tree utilization slvt bumps power-ratio four-state scan-shift
+CHECKS := flat-timing clock-tree utilization slvt bumps power-ratio ir-slices four-state scan-shift
 .PHONY: all $(CHECKS) cases
 .DEFAULT_GOAL := all
 
@@ -250,10 +250,32 @@ four-state: $(FOUR_STATE)/rtl.f $(FOUR_STATE)/slice.f $(FOUR_STATE)/top.f
 	fi; \
 	exit $$failed
 
-# IR MAPS
-# Pictures of the static drop on each rail, drawn from the whole sign-off runs of both levels into
-# runs/. Sign-off reads the drop at the SS corner's supply of 0.63 V.
+# Sign-off reads the static drop at the SS corner's supply of 0.63 V.
 IR_SUPPLY_V := 0.63
+
+# STATIC DROP WITH THE SLICES DRAWN ALONG THEIR PINS
+# Stands in for sign-off's drop at the top, which draws each slice pin's current from one node. The
+# power of each cell is that of the top's sign-off run, each slice's that of its own run.
+IR_SLICE_RUN ?= $(ROOT)/build/signoff/hbf_slice
+IR_TOP_RUN ?= $(ROOT)/build/signoff/hbf_top
+
+.PHONY: ir-slices
+ir-slices:
+	@cd $(ROOT); mkdir -p $(BUILD)/ir_slices; failed=0; \
+	slice_mw=$$(python3 -c "import json; print(json.load(open('$(IR_SLICE_RUN)/report.json'))['figures']['power_mw'])") || \
+	  { echo "FAIL ir-slices: no power figure in $(IR_SLICE_RUN)/report.json"; exit 1; }; \
+	for net in VDD VSS; do \
+	  $(RUN) "ir-slices $$net" 1800 $(BUILD)/ir_slices/$$net.log -- \
+	    env HBF_NET=$$net HBF_VOLTS=$(IR_SUPPLY_V) HBF_LIMIT_PCT=2.0 HBF_PIECE_UM=10.8 \
+	    HBF_TOP_DEF=$(TOP)/6_final.def HBF_SLICE_LEF=$(ROOT)/build/hbf_slice/$(VARIANT)/hbf_slice.lef \
+	    HBF_POWER=$(IR_TOP_RUN)/power/instances.tsv HBF_SLICE_MW=$$slice_mw HBF_WORK=$(BUILD)/ir_slices \
+	    openroad -no_splash -exit -threads 4 checks/ir_slices.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# IR MAPS
+# Pictures of the static drop on each rail, drawn from the whole sign-off runs of both levels and
+# from the top's drop with the slices drawn along their pins (ir-slices), into runs/.
 IR_RUNS ?= $(ROOT)/build/signoff
 
 .PHONY: ir-maps
@@ -265,6 +287,10 @@ ir-maps:
 	      build/$$level/results/asap7/$$level/$(VARIANT)/6_final.def runs/ir_$${level#hbf_}_$$(tr A-Z a-z <<< $$net).png \
 	      $$([ $$level = hbf_slice ] && echo 0.5) || exit 1; \
 	  done; \
+	done; \
+	for net in VDD VSS; do \
+	  python3 checks/ir_map.py $(BUILD)/ir_slices/$$net.voltage.csv $$net $(IR_SUPPLY_V) $(TOP)/6_final.def \
+	    runs/ir_top_pins_$$(tr A-Z a-z <<< $$net).png || exit 1; \
 	done
 
 # SCAN SHIFT
