@@ -60,7 +60,12 @@ table. The ``COLUMNS = 2`` case of DR8 was run on a scratch copy of the package,
      - Every top port register is clocked from taps after the split with matched wire, within 30 ps
        of their mean at both corners.
      - *top clock tree*
-     - open: top port registers spread 36 ps at SS, against 30
+     - met by measurement, not as planned: the stock tree, held to 25 ps of skew among the top's
+       registers, puts the 1,745 port registers within 19.0 ps (SS) and 8.0 ps (FF) of their mean
+       (own clock-tree check on the flat routed top), and sign-off's clocks check passes. The
+       planned trunk with taps after the split is not built. The ingest payload registers behind
+       their clock gate sit 63 ps after the flat block's mean at FF, which leaves the flat hold of
+       the stream inputs 13 ps short (open, own flat-timing check)
    * - DR5
      - ``scan_en`` held at 1 in the shift mode. A clock gate whose SE is constant 1 passes no rising
        edge in the timer, so gated registers get no shift hold repair, and a location-stitched hop

@@ -79,6 +79,16 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 4,315 (M4.W.3)
      - not read
+   * - top sign-off 2
+     - hbf_top
+     - 90b9063
+     - sign-off, whole run, failed ir only
+     - +6.6
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 6,893
 
 Records
 -------
@@ -89,3 +99,4 @@ Records
 - `Slice sign-off 2 <slice_signoff_2.rst>`_
 - `Top sign-off 1 <top_signoff_1.rst>`_
 - `Slice sign-off 3 <slice_signoff_3.rst>`_
+- `Top sign-off 2 <top_signoff_2.rst>`_

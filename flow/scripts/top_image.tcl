@@ -25,6 +25,7 @@ proc draw {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Blockages/*" visible true
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 1200.0}] $::env(HBF_IMAGE)
+  set pixels [expr {[info exists ::env(HBF_IMAGE_PIXELS)] ? $::env(HBF_IMAGE_PIXELS) : 1200}]
+  save_image -resolution [expr {$height / double($pixels)}] $::env(HBF_IMAGE)
 }
 gui::show draw false
