@@ -293,13 +293,13 @@ Reset
 slices (3 cycles) and the apply pipeline (8 to 10 cycles). Every clock gate is enabled during reset,
 so that the synchronous reset reaches every register.
 
-==================================  ===========================================================
-port                                during reset, and until the logic behind it has left reset
-==================================  ===========================================================
-sym_ready, chs_tready               0, so no transfer is accepted
-chain_valid, chain_first, chain_sel 0, with chain_data 0
-cw_valid, cw_addr, cw_data          0
-==================================  ===========================================================
+====================================  ===========================================================
+port                                  during reset, and until the logic behind it has left reset
+====================================  ===========================================================
+sym_ready, chs_tready                 0, so no transfer is accepted
+chain_valid, chain_first, chain_sel   0, with chain_data 0
+cw_valid, cw_addr, cw_data            0
+====================================  ===========================================================
 
 Every port takes transfers again within 32 cycles after ``rst_n`` rises. After reset every group of
 every slice is invalid, with no pending precoder and no fresh record, the registers hold their reset
