@@ -6,43 +6,53 @@ onto 8 digital chains. A shared top (`hbf_top`) parses the channel stream, compu
 precoders with one QR engine for all four slices, and drives the analog beamformer with codewords.
 The block holds 26 SRAMs: six 256x128 in each slice and two 256x256 codebooks at the top.
 
-![slice after placement](runs/slice_placed.png)
+![top after routing](runs/top_routed.png)
 
-The slice after placement: the six store SRAMs in pairs along the north edge, the four apply
-columns as bands below them.
+The routed block: the four slices in two rows either side of the channel, the spine with the QR
+engine, ingest and beam controller between them, and the two codebook SRAMs in the spine.
 
 ## Status
 
-The design is **not signed off**. The slice signs off alone (`SIGNOFF PASS`, slice sign-off 2 in
-`runs/runs.rst`). The top is routed to a merged GDS with its four slices, and its first whole
-sign-off run failed eight checks. Those still open stand in `signoff/pending` with their figures; the
-setup miss and the control mutants have since cleared. The table
-gives the targets against the figures of the runs named in its last column; `runs/runs.rst` names
-the commit of each run.
+The RTL is frozen (see the plan's RTL freeze section for the areas at placement and the outline).
+The design is **not signed off**. The sign-off figures below come from the whole runs slice
+sign-off 3 (commit 99290b1) and top sign-off 2 (commit 90b9063) in `runs/runs.rst`, the others from
+the project's own checks on the same layouts, as the last column names.
 
-| target | limit | measured | run |
+- `hbf_slice`: **SIGNOFF PASS** in a whole run (slice sign-off 3).
+- `hbf_top`: its whole run passed 28 checks and failed `ir` alone. The sign-off drop analysis draws
+  each slice pin's current from a single node, which reads 5.79% (VDD) and 5.66% (VSS) against
+  2.0%. That row is pending as a tool item, and the project's `ir-slices` check stands in with the
+  slice pins cut at the top's strap pitch: VDD 2.10% (a miss, at the east-edge output buffers in a
+  corner) and VSS 1.93%.
+- Open besides: flat hold across the hierarchy misses by 13.0 ps at FF on the stream inputs, the
+  power ratio is 1.28 against 1.3 when every SRAM is taken at its stated power (2.12 with SRAM power
+  by access), and the plan's custom clock trunk is not built (the stock tree meets the insertion,
+  skew and port-register targets). Each stands in `signoff/pending` or in the run record with its
+  figure.
+
+| target | limit | measured | source |
 |---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 | slice +17.5 ps; top -4.4 ps (17 endpoints) in its first run, met in the CI build of commit 23d6167 | slice sign-off 2, top sign-off 1, CI layout check |
-| hold slack, FF | at least 0 | slice +7.5 ps; top +6.8 ps | slice sign-off 2, top sign-off 1 |
+| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 | slice +21.6 ps, top +6.6 ps | sign-off |
+| hold slack, FF | at least 0 | slice +8.0 ps, top +0.4 ps | sign-off |
+| flat timing across the hierarchy, both modes and corners | at least 0 | setup met, hold -13.0 ps at FF | `make -C checks flat-timing` |
 | symbol_cycles | at most 6,336 | 6,336 | bench `+test=sustained` |
 | qr_group_cycles | at most 581 | 347 | bench `+test=sustained` |
 | apply_latency_cycles | at most 10 | 8 | bench `+test=sustained` |
-| static IR, slice (virus run) | 0.4% | 0.133% | slice sign-off 2 |
-| static IR, top, from the bumps (virus run) | 2.0% | 1.04% | top sign-off 1 |
-| cells, all levels | about 310,000 (estimate) | 180,173 synthesized | top sign-off 1 |
-| slice utilization | 62% at the floorplan | 62.7% floorplan, 64.8% routed | slice trial, slice sign-off 2 |
-| clock insertion from the pin | at most 650 ps | 495 to 590 ps (SS, flow's own timing) | top flow |
-| skew in a slice / across the block | 60 / 120 ps | 22 ps / 94.5 ps (SS) | slice sign-off 2, top flow |
-| SLVT share | at most 35% | 13.8% of the routed slice | slice trial |
-| scan chains | 72 at the top, 16 a slice, under 700 flops | 72 of 452 to 457 flops; 16 of 390 | top flow, slice trial |
+| static IR, slice (virus run) | 0.4% | 0.162% | sign-off |
+| static IR, top, from the bumps (virus run) | 2.0% | 5.79% (sign-off, one node a slice pin); 2.10% VDD and 1.93% VSS with the pins cut | sign-off, `ir-slices` |
+| virus power against sustained, whole block | at least 1.3 | 2.12 (SRAM power by access), 1.28 (SRAMs at stated power) | `make -C checks power-ratio` |
+| coverage, lines and branches | 90% each | slice 99.3% and 98.3%, top 99.1% and 97.6% | sign-off |
+| cells, all levels | about 310,000 (estimate) | 180,051 synthesized | sign-off |
+| slice utilization | 62% at the floorplan | 62.7% floorplan, 64.9% routed | `make -C checks utilization` |
+| clock insertion from the pin | at most 650 ps | 548.6 ps (SS), 352.2 ps (FF) | `make -C checks clock-tree` |
+| skew in a slice / across the block | 60 / 120 ps | 22.0 / 39.1 ps (SS), 18.3 / 41.6 ps (FF) | `make -C checks clock-tree` |
+| top port registers about their mean | within 30 ps | 19.0 ps (SS), 8.0 ps (FF) | `make -C checks clock-tree` |
+| SLVT share | at most 35% | 13.4% of the block's cells | `make -C checks slvt` |
+| scan chains | 72 at the top, 16 a slice, under 700 flops | 72 chains holding the block's 32,523 flops, and a slice's 16 chains of 390, flushed | `make -C checks scan-shift` |
 
 The cell count is about half the estimate: both levels came out smaller at their first synthesis,
-and the plan was corrected rather than padded (see the plan's Trial synthesis section). The top's
-scan, clock tree and slack rows come from the flow's own reports where sign-off has no figure.
-
-Open, besides the pending rows: the top's custom clock trunk of the plan (the stock tree is used),
-the project's own checks of flat timing, the power ratio and the scan-shift simulation on the
-routed top, and the Liberty, LEF and SPEF hand-off targets of the top.
+and the plan was corrected rather than padded (see the plan's Trial synthesis section). The IR maps
+of both levels and both analyses are in `runs/` (`ir_*.png`).
 
 ## Layout of the repository
 
@@ -70,16 +80,17 @@ names with their versions and the steps they run.
 
 ```
 make test          # what CI runs (.ci/run calls it)
-make -C flow/hbf_slice finish placed views
-make -C flow/hbf_top finish placed
-signoff run signoff/hbf_slice.toml
-signoff run signoff/hbf_top.toml
+make handoff       # both levels to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC in build/handoff
+make signoff       # an empty build folder to the views, the whole sign-off of both levels, and the own checks
+make -C checks all # the project's own checks on the built layouts
 ```
 
 `make test` runs, at both levels, the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow at full size to GDS, the early sign-off on the placed DEF, the floorplan check, the
 sign-off command's placement, macro, grid, routing, slack and constraint checks on the routed
 layout, and the equivalence proof of the routed netlist against the RTL. A miss fails it unless
-`signoff/pending` lists it.
+`signoff/pending` lists it. The own checks (flat timing, clock tree, utilization, SLVT share, bumps,
+power ratio, the top's drop with the slices drawn along their pins, four-state reset and scan
+shift) run in `make signoff` and `make -C checks all`, not in CI.
 
 `build/` holds every result and is never committed.
