@@ -10,7 +10,7 @@ changed afterwards, the row gives the fix as built.
 Bench runs are named by their plusarg (``+test=flip``), flow runs in italics. A row stays open until
 every run it names has passed. The status was set from the bench runs at commit 23d6167, the top
 global route and clock tree of the top flow, and the whole sign-off runs of both levels in the run
-table. The ``COLUMNS = 2`` case of DR8 was run on a scratch copy of the package, which is not kept.
+table, DR4 from the project's clock-tree check on the layout of top sign-off 2. The ``COLUMNS = 2`` case of DR8 was run on a scratch copy of the package, which is not kept.
 
 .. list-table::
    :header-rows: 1
