@@ -26,3 +26,10 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.024]
+
+# OUTLINE
+# Fixed at RTL freeze: 6,018 um2 of cells and 8,427 um2 of SRAM at placement, at 62% utilization and
+# 1.3:1, give a die of 174.312 x 134.190 um (23,391 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 23400

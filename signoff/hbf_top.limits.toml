@@ -89,3 +89,10 @@ max = 581
 [[goal]]
 figure = "bench_apply_latency_cycles"
 max = 10
+
+# OUTLINE
+# Fixed at RTL freeze: two rows of slices of 174.312 x 134.190 um, a 12 um channel between the rows,
+# an 8 um ring, at 1.6:1, give a die of 474.336 x 296.460 um (140,622 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 140700
