@@ -8,5 +8,9 @@ RTL := $(addprefix $(HBF_ROOT)/rtl/,hbf_pkg.sv hbf_slice.sv hbf_slice_ctrl.sv hb
 # Each apply column is kept whole in synthesis, so that the floorplan can put it into its band.
 SYNTH_KEEP := hbf_apply_col
 
+# The top's M7 straps land on the M6 supply pins every 10.8 um, so the abstract describes each pin
+# as pieces no longer than that.
+SUPPLY_PIN_PIECE := 10.8
+
 .DEFAULT_GOAL := placed
 include $(HBF_ROOT)/tools/flow.mk
