@@ -40,8 +40,8 @@ layout: slice top
 
 # EQUIVALENCE OF THE LAST NETLISTS
 equiv: slice top
-	$(MAKE) -f tools/eqcheck.mk equiv-slice HBF_ROOT=$(CURDIR)
-	$(MAKE) -f tools/eqcheck.mk equiv-top HBF_ROOT=$(CURDIR)
+	$(MAKE) -f tools/equivalence.mk equiv-slice HBF_ROOT=$(CURDIR)
+	$(MAKE) -f tools/equivalence.mk equiv-top HBF_ROOT=$(CURDIR)
 
 # OWN CHECKS
 checks: slice top
