@@ -82,7 +82,7 @@ Also measured on this layout (``make -C checks all``): clock insertion 548.6 ps 
 mean, SLVT 13.4% of the block's cells, every scan chain flushed (72 chains, 32,523 flops), no control
 output unknown after reset, and a power ratio of 2.12 (1.28 with every SRAM at its stated power in
 both runs, against 1.3). Flat timing misses hold by 13.0 ps at FF, which is pending. The proof of the
-routed top against the RTL holds every x (eqcheck, exit 0).
+routed top against the RTL holds every x (the equivalence checker, exit 0).
 
 Control mutants that survive, which the bars allow: the reset of an arbiter's offer register and two
 range checks on group indexes that no legal input reaches, and the exercise address of an SRAM
