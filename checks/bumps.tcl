@@ -1,13 +1,13 @@
 # BUMP GRID
 # Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating as a checkerboard. Under
-# every 20 um landing run two VDD straps on M9 west of the column centre and two VSS straps east of
-# it, 13.6 um in all, and each bump feeds its own net's straps. The grid generator dropped a third
-# strap of each net at these widths, and M9 takes straps of 2 um at most.
+# every 20 um landing run three VDD straps on M9 west of the column centre and three VSS straps east
+# of it, 1.8 um wide and 2.1 um apart, and each bump feeds its own net's straps. The grid generator
+# drops a strap that stands 2 um or less from its neighbour, whatever the straps' width.
 set ::bump_pitch 50.0
 set ::bump_landing 20.0
 set ::bump_layer M9
-set ::bump_strap_width 1.6
-set ::bump_strap_offsets {2.0 6.0}
+set ::bump_strap_width 1.8
+set ::bump_strap_offsets {2.0 5.9 9.8}
 
 proc bump_axis {length} {
   set count [expr {int(floor(($length - $::bump_landing) / $::bump_pitch)) + 1}]

@@ -7,10 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE, RING AND CHANNELS
+# The M5 straps take the slice's width and pitch. At 0.12 um every 5.4 um, the rows of output
+# buffers in the east ring drew their current along the rails to the next strap, and M5 and M6 held
+# almost half of the drop there.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # OVER THE WHOLE DIE
