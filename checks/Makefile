@@ -8,7 +8,7 @@ BUILD := $(ROOT)/build/checks
 OPENROAD_EXE ?= openroad
 include $(ROOT)/tools/checks.mk
 
-CHECKS := flat-timing clock-tree utilization slvt bumps power-ratio ir-slices four-state scan-shift
+CHECKS := flat-timing clock-tree utilization slvt bumps power-ratio ir-slices four-state scan-shift interface
 .PHONY: all $(CHECKS) cases
 .DEFAULT_GOAL := all
 
@@ -216,6 +216,21 @@ power-ratio: $(POWER)/sustained.power $(POWER)/virus.power
 	echo "     netlists $(TOP_NETLIST) and $(SLICE)/6_final.v$(if $(TOP_ROUTED),, (the top is not routed yet))"; \
 	python3 checks/power_ratio.py $^
 
+# REQUESTS THAT MEET
+# Bench runs for outcomes of the interface specification that the sign-off bench, held to twelve
+# runs, leaves out: a second packet for a group that overtakes the QR engine's work on it, and a
+# group 0 load written after the group's prefetch for the next slot.
+INTERFACE_TESTS := overtake prefetch
+
+.PHONY: interface
+interface: $(POWER)/rtl.f
+	@cd $(ROOT); failed=0; \
+	for test in $(INTERFACE_TESTS); do \
+	  $(RUN) "interface $$test" 600 $(BUILD)/interface/$$test.log BENCH -- \
+	    $(call simulate,$(POWER)/rtl.f,hbf_tb,+test=$$test +period_ns=$(PERIOD_NS)) || failed=1; \
+	done; \
+	exit $$failed
+
 # FOUR-STATE RESET
 # The RTL top, the slice's synthesized netlist and, once routed, the top's netlist with the slices.
 FOUR_STATE := $(BUILD)/four_state
@@ -349,6 +364,7 @@ cases: $(CASE_BUILD)/slice_crossed.v
 	$(call expect_failure,slvt with a slice counted half SLVT,$(MAKE) -s -C checks slvt BUILD=$(CASE_BUILD)/slvt SLICE_COUNTS=$(CASES)/slvt_heavy.counts,FAIL slvt whole block); \
 	$(call expect_failure,bumps with a VDD source on a VSS bump,$(MAKE) -s -C checks bumps BUILD=$(CASE_BUILD)/bumps BUMP_CONFIG=$(CASES)/bumps_wrong_net.toml,a VSS bump); \
 	$(call expect_failure,power-ratio with a weak virus,python3 checks/power_ratio.py $(CASES)/power_sustained.power $(CASES)/power_virus_low.power,FAIL power-ratio); \
+	$(call expect_failure,interface with a test that the bench lacks,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/interface INTERFACE_TESTS=unknown,BENCH FAIL); \
 	$(call expect_failure,four-state with reset held one cycle,$(MAKE) -s -C checks four-state BUILD=$(CASE_BUILD)/four_state FOUR_STATE_ARGS=+reset_cycles=1,FOUR-STATE FAIL top); \
 	$(call expect_failure,scan-shift with scan_in 0 and 1 crossed in the slice,$(MAKE) -s -C checks scan-shift BUILD=$(CASE_BUILD)/scan_shift SLICE_SCAN_NETLIST=$(CASE_BUILD)/slice_crossed.v,SCAN FAIL chain 0); \
 	exit $$failed

@@ -1659,6 +1659,118 @@ module hbf_tb;
     finish_test();
   endtask
 
+  // TEST: OVERTAKE
+  // A second packet for a group arrives while the engine reads, computes or writes back the precoder
+  // of the group's record: a record in the first round, a precoder load in the second. Each pair has a
+  // group of its own and a longer gap than the pair before, and the engine is idle when the first
+  // record of a pair comes. Every group must end on the precoder of its second packet.
+  task automatic test_overtake();
+    localparam int PAIRS = 29;
+    localparam int GAP_STEP = 15;
+    hbf_packet first;
+    hbf_packet second;
+    int slice_number;
+    int gap;
+    int shortest;
+    int longest;
+    longint last_packet;
+
+    max_cycles = 22 * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, {4{4'd7}});
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, 20, 1);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 1);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      shortest = -1;
+      longest = 0;
+      for (int n = 0; n < PAIRS; n++) begin
+        slice_number = (n + 2 * round) % SLICES;
+        first = send(record_packet(slice_number, 10 + n, random_word(rng, 2048)));
+        wait_sent(first);
+        if (round == 0) second = record_packet(slice_number, 10 + n, random_word(rng, 2048));
+        else second = load_packet(slice_number, 10 + n, random_word(rng, 2048));
+        void'(send_ending(second, first.last_time() + LOAD_RATE + GAP_STEP * n));
+        wait_sent(second);
+        gap = int'(second.last_time() - first.last_time());
+        if (shortest < 0 || gap < shortest) shortest = gap;
+        if (gap > longest) longest = gap;
+        last_packet = second.last_time();
+        step(2 * QR_BUDGET);
+      end
+      $display("overtake: %0d records followed by a %s for the same group %0d to %0d cycles later", PAIRS,
+               round == 0 ? "record" : "load", shortest, longest);
+    end
+
+    settle_all(last_packet + 4 * QR_BUDGET);
+    wait_settled();
+    finish_test();
+  endtask
+
+  // TEST: PREFETCH
+  // Group 0 of a slot's first symbol is fetched during group 65 of the symbol before. Slot after slot,
+  // each slice gets a group 0 load whose last beat comes closer to the slot start, from 140 cycles
+  // before it to 30, so that most of them are written between that fetch and the slot-starting RE.
+  task automatic test_prefetch();
+    localparam int FIRST_LEAD = 140;
+    localparam int LAST_LEAD = 30;
+    localparam int LEAD_STEP = 5;
+    int loads;
+    int slots;
+    int lead;
+    int nearest;
+    int farthest;
+    longint s;
+    hbf_packet sent[$];
+    int sent_slice[$];
+    int sent_slot[$];
+
+    loads = (FIRST_LEAD - LAST_LEAD) / LEAD_STEP + 1;
+    slots = (loads + SLICES - 1) / SLICES + 3;
+    max_cycles = longint'(slots + 3) * SYMBOL_CYCLES + 20000;
+    bring_up(4'hf, {4{4'd7}});
+    for (int k = 0; k < SLICES; k++) begin
+      void'(send(load_packet(k, 0, random_word(rng, 2048))));
+    end
+    drain_stream();
+    step(LOAD_DELAY);
+    for (int k = 0; k < SLICES; k++) begin
+      add_symbols(k, slots, 1, DATA_RANDOM, k * SYMBOL_CYCLES / SLICES);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 1);
+    end
+
+    for (int n = 0; n < loads; n++) begin
+      s = planned_slot(n % SLICES, n / SLICES + 2);
+      sent.push_back(send_ending(load_packet(n % SLICES, 0, random_word(rng, 2048)), s - FIRST_LEAD + LEAD_STEP * n));
+      sent_slice.push_back(n % SLICES);
+      sent_slot.push_back(n / SLICES + 2);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, slots);
+    end
+    step(GROUP_CYCLES * 2);
+    finish_test();
+
+    nearest = -1;
+    farthest = 0;
+    foreach (sent[m]) begin
+      s = slot_time(sent_slice[m], sent_slot[m]);
+      if (sent[m].last_time() < 0 || s < 0) begin
+        fail($sformatf("group 0 load %0d or its slot never came", m));
+        continue;
+      end
+      lead = int'(s - sent[m].last_time());
+      if (nearest < 0 || lead < nearest) nearest = lead;
+      if (lead > farthest) farthest = lead;
+    end
+    $display("prefetch: %0d group 0 loads, last beats %0d to %0d cycles before their slot start", loads, farthest, nearest);
+  endtask
+
   // TEST: RANDOM
   // Mixed traffic from the seed: sources with idle cycles, packets of every kind with gaps inside,
   // shift writes at any time, and timing pulses closer together than a codeword sequence.
@@ -1814,6 +1926,8 @@ module hbf_tb;
       "backlog":   test_backlog();
       "ingest":    test_ingest();
       "store":     test_store();
+      "overtake":  test_overtake();
+      "prefetch":  test_prefetch();
       "random":    test_random();
       default:     fail($sformatf("no test named %s", test_name));
     endcase
