@@ -3,65 +3,85 @@ Gopalganj-HBF integration notes
 
 Gopalganj-HBF is delivered as one hard block for the radio-unit chip. It contains the top
 (``hbf_top``) and four copies of the hardened slice (``hbf_slice``), runs on one clock and one pair of
-supplies, and has no pads, PLL or power switches of its own. The outline is 474.336 x 296.460 um,
-fixed at RTL freeze. Behaviour at the ports is given in the interface
-specification (Gopalganj-HBF interface), and the block's plan in Gopalganj-HBF plan.
+supplies, and has no pads, PLL or power switches of its own. Behaviour at the ports is given in the
+interface specification (Gopalganj-HBF interface), and the derivation of the outline, grid and clock
+in the plan (Gopalganj-HBF plan). Every measured figure below names the run that made it, from the
+run table.
 
-Hand-off
---------
+Outline and pins
+----------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/hbf_top`` and
-``build/handoff/hbf_slice``, and ``make signoff`` also runs the whole sign-off of both levels.
+The outline is 474.336 x 296.460 um (140,622 um2), fixed at RTL freeze. The four slices of
+174.312 x 134.190 um stand in two rows with a 12 um channel between the rows and an 8 um ring
+around them. The spine between the west and east pairs holds the top's logic and the two codebook
+SRAMs. Coordinates below are from the block's lower-left corner.
 
-======================  ===================================================================
-view                    contents
-======================  ===================================================================
-GDS                     the top layout with the four slices and the SRAMs merged in
-slice abstracts         LEF and Liberty (SS, TT, FF) of ``hbf_slice``
-LEF                     abstract of ``hbf_top``, with pins and routing obstructions
-Liberty                 ``hbf_top`` at SS (0.63 V, 100 C), TT and FF
-netlist                 routed Verilog of both levels, scan chains stitched
-SPEF                    extracted parasitics of both levels (ASAP7 has one RC set)
-SDC                     one file for both modes, chosen by ``SIGNOFF_MODE`` (``func`` or
-                        ``shift``), with the clock file that it sources
-======================  ===================================================================
+=====  ===================================================  =====  =====  ===========================================
+edge   ports                                                pins   layer  place along the edge
+=====  ===================================================  =====  =====  ===========================================
+west   ``sym_valid``, ``sym_ready``, ``sym_first``,         336    M4     slices 0 and 1 beside their own pins,
+       ``sym_slot``, ``sym_data`` of slices 0 to 3                        slices 2 and 3 from the die corners of
+                                                                          their rows
+east   ``chain_valid``, ``chain_first``, ``chain_sel``,     524    M4     slices 2 and 3 beside their own pins,
+       ``chain_data`` of slices 0 to 3                                    slices 0 and 1 from the die corners
+north  ``chs_*``, ``tmg_slot``, ``tmg_symbol``, ``cw_*``    329    M5     over the spine, x = 184.3 to 290.0 um
+south  ``clk_core``                                         1      M5     x = 4.0 um
+south  ``scan_in[63:0]``, ``scan_out[63:0]``                128    M5     below the slices' scan pins and the top's
+                                                                          scan segments
+south  ``rst_n``, ``scan_en``, ``scan_in[71:64]``,          18     M5     at the middle of the spine, x = 236.3 to
+       ``scan_out[71:64]``                                                238.0 um
+=====  ===================================================  =====  =====  ===========================================
 
-The power-virus activity and the IR maps are written by the sign-off run of the top (its ``power``
-and ``ir`` folders) and are not gathered by ``make handoff``.
+Signal pins stand at least 0.096 um apart on the layer's tracks. The supply pins are the M9 straps
+of VDD and VSS, 1.6 um wide over the whole height of the block, two of each net at every bump
+column (see Supplies, bumps and drop).
 
-The SRAMs are the kit's fakeram macros (``fakeram_256x128`` in the slices, ``fakeram7_256x256`` in
-the top). Their Liberty views are typical only (0.7 V, 25 C) and carry no power. Every SRAM path in
-the SS and FF views is therefore timed from the typical view with a derate, and the SRAM power in the
-IR maps is the specification's estimate of 2.5 mW and 4.0 mW a macro. Both are estimates.
+==========  =================================================================
+layer       use
+==========  =================================================================
+M1 to M6    signals and power inside the slices, signals in the top
+M7          top signals, vertical, also over the slices, and the top's straps
+M8, M9      power only, wide straps over the whole block
+==========  =================================================================
 
-Clock and reset
----------------
+Chip routing must stay off the whole outline on M1 to M9. The block connects to the chip only at
+its edge pins and its bumps.
 
-=========  ==================  ===============================  ==================
-port       pin                 ``func``                         ``shift``
-=========  ==================  ===============================  ==================
-clk_core   southwest corner    0.8138 ns (1,228.8 MHz)          10 ns (100 MHz)
-rst_n      south edge          synchronous, active low,         as in ``func``
-                               at least 16 cycles
-=========  ==================  ===============================  ==================
+Clock
+-----
 
-The clock uncertainty is 24 ps for setup and 8 ps for hold in both modes. The chip PLL is expected
-beside the clock pin. Inside the block the insertion delay from the pin is at most 650 ps, and the skew
-is at most 120 ps across the block. The Liberty views carry the insertion delay, so chip timing with
-them accounts for it.
+``clk_core`` enters on M5 at the south-west corner, where the chip PLL is expected. The block builds
+its own tree from that pin to every register of the top and of the four slices, and the chip sees
+only the pin.
 
-``rst_n`` is sampled on ``clk_core`` like any other input, with no synchronizer behind it. The chip
-must drive it from a register on ``clk_core`` and keep the clock running for the 16 or more cycles
-that it is held low. What each port does during and after reset is given in the section
-Reset of the interface specification.
+=========  ===============================  ==================
+port       ``func``                         ``shift``
+=========  ===============================  ==================
+clk_core   0.8138 ns (1,228.8 MHz)          10 ns (100 MHz)
+=========  ===============================  ==================
+
+The clock uncertainty is 24 ps for setup and 8 ps for hold in both modes, with 5% on-chip variation.
+On the layout of top sign-off 2 the project's clock-tree check measured the block from the pin.
+
+================================================  ==========  ==========
+figure                                            SS          FF
+================================================  ==========  ==========
+insertion, pin to any register (limit 650 ps)     548.6 ps    352.2 ps
+skew in a slice (limit 60 ps)                     22.0 ps     18.3 ps
+skew across the block (limit 120 ps)              39.1 ps     41.6 ps
+port registers about their mean (limit 30 ps)     19.0 ps     8.0 ps
+================================================  ==========  ==========
+
+The chip's tree must balance the registers that face the block against the mean arrival of
+``clk_core`` at the block's registers, because the port budgets count from that arrival. The Liberty
+views of the block carry it in their arcs, so chip timing with them accounts for the insertion.
 
 Port timing
 -----------
 
-The budgets are the specification's and are checked at sign-off. They count from the mean arrival of
-``clk_core`` at the block's port registers. Every port is driven in the SDC by a
-``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The last column is what remains inside the block at the
-functional period after the setup uncertainty.
+The budgets are the specification's and are checked at sign-off. Every port is driven in the SDC by
+a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The last column is what remains inside the block at
+the functional period after the setup uncertainty.
 
 ==================  ===================================  =====  =========  =================  =================  ======
 interface           ports                                edge   mode       input (ns)         output (ns)        inside
@@ -75,55 +95,174 @@ every port                                               all    ``shift``  0 to 
 ==================  ===================================  =====  =========  =================  =================  ======
 
 Every minimum delay is 0 ns, so the chip must close hold across the boundary on its own side, with
-no help from the block.
+no help from the block. ``scan_out`` is timed in the shift mode only (see Scan).
 
-Supplies and bumps
-------------------
+Reset
+-----
 
-The block has one supply net (VDD) and one ground (VSS), at 0.63 V for the slow corner. The virus
-power is about 335 mW (estimate), or about 530 mA per rail.
+``rst_n`` is synchronous and active low. It is sampled on ``clk_core`` like any other input, with no
+synchronizer behind it, so the chip must drive it from a register on ``clk_core``. It must be held
+low for at least 16 cycles with the clock running and ``scan_en`` low, because the reset reaches the
+registers through their functional inputs. The 16 cycles cover the reset pipeline from the pin to
+the slices and the apply pipeline. The outputs take their reset values four cycles after ``rst_n``
+is first sampled low.
 
-- Bumps sit on a 50 um grid over the whole block, VDD and VSS alternating as a checkerboard.
-- Each bump lands on the M9 straps under it with a 20 um landing.
-- The map is derived from the die outline and centred on it. On the present outline it holds 60
-  bumps, 30 of each rail, each feeding its rail's M9 straps at three points. The chip must place the block so that this grid falls on its own bump grid.
-- Static IR drop is at most 3% per rail at 1.25 times the virus power. The block uses all of it,
-  taking the bumps as ideal sources. Drop in the package and on the chip side of the bumps is not
-  included.
+==============================  ========================  =======================================================
+port                            during reset              after ``rst_n`` rises
+==============================  ========================  =======================================================
+``sym_ready``                   0                         0 until the slice's enable bit is written to 1, then
+                                                          REs are taken and discarded up to the first
+                                                          ``sym_first``
+``chain_*``                     0, with ``chain_data`` 0  beats only for processed REs
+``chs_tready``                  0                         high within 32 cycles, and beats up to and including
+                                                          the first ``chs_tlast`` are discarded
+``cw_valid``, ``cw_addr``,      0                         codeword beats from the first ``tmg_symbol``, from
+``cw_data``                                               schedule position 0, with unknown data until the
+                                                          codebooks and schedules are written
+``scan_out``                    no defined value          no defined value in the functional mode
+==============================  ========================  =======================================================
 
-Routing layers
---------------
-
-==========  =================================================================
-layer       use
-==========  =================================================================
-M1 to M6    signals and power inside the slices, signals in the top
-M7          top signals, vertical, including over the slices
-M8, M9      power only, wide straps over the whole block
-==========  =================================================================
-
-Pins are on M4 and M6 on the west and east edges, and on M5 and M7 on the north and south edges.
-Chip routing must stay off the whole outline on M1 to M9. The block connects to the chip only at
-its edge pins and its bumps.
+After reset every group of every slice is invalid and gives zero samples until a precoder for it has
+flipped, and the registers hold enable, shift and exercise at 0. The section Reset of the interface
+specification gives the rest.
 
 Scan
 ----
 
-==============  ====================================================================
-item            value
-==============  ====================================================================
-chains          72, ``scan_in[71:0]`` to ``scan_out[71:0]``
-chain owners    chains ``16k`` to ``16k+15`` run through a segment of top flops and then
-                the chains of slice ``k``, chains 64 to 71 hold top flops only
-chain length    under about 700 flops each, exact lengths from the netlist
-enable          ``scan_en``, 1 for shift and 0 in function
-shift clock     ``clk_core`` at 100 MHz
-shift budget    50% of the 10 ns period on every port
-==============  ====================================================================
+The block has 72 scan chains of SDFH flops, shifted by ``clk_core`` at 100 MHz with ``scan_en`` at 1.
+Chain ``16k + j`` (``k`` of 0 to 3, ``j`` of 0 to 15) runs from ``scan_in[16k + j]`` through a
+segment of top flops near slice ``k``, then through chain ``j`` of that slice, to
+``scan_out[16k + j]``. Chains 64 to 71 hold top flops only. The lengths follow from the stitching
+rule and the flop counts of top sign-off 2 (7,559 top flops and 6,241 in each slice).
 
-The scan flops have only an inverting output, so a bit can leave a chain inverted. The polarity of
-each chain follows from the netlist. Every clock gate passes the clock while ``scan_en`` is high, so
-every register shifts. Capture is timed in the functional mode, in which ``scan_en`` is held at 0 by
-case analysis, so it must stay low whenever the block runs at 1,228.8 MHz. ``scan_out`` has no defined
-value in the functional mode and is timed only in ``shift``, so the chip must not sample it in
-function.
+==================  ======================================  ==============================
+chains              contents                                flops
+==================  ======================================  ==============================
+0 to 63             a top segment of 61 and a slice chain   451, and 452 in one chain of
+                    of 390 or 391                           each slice
+64 to 71            top flops                               456 or 457
+==================  ======================================  ==============================
+
+The 72 chains hold the block's 32,523 flops, and the project's scan-shift simulation flushed every
+chain on the layout of top sign-off 2. At 100 MHz the longest chain shifts in 4.6 us. The scan flops
+have only an inverting output, so a bit can leave a chain inverted. The polarity of each chain
+follows from the netlist.
+
+``scan_en`` has its own buffer tree and is timed in the shift mode with half of the period, like
+every scan port. Every clock gate passes the clock while ``scan_en`` is high, so every register
+shifts. Capture is timed in the functional mode, which holds ``scan_en`` at 0, so it must stay low
+whenever the block runs at 1,228.8 MHz. ``scan_out`` follows the last register of its chain and has
+no defined value in the functional mode, so the chip must not sample it there.
+
+Supplies, bumps and drop
+------------------------
+
+The block has one supply net (VDD) and one ground (VSS), at 0.63 V at the slow corner. The bump map
+that the grid assumes is derived from the die outline by the project's bump script, and the same
+script writes the sign-off's power sources.
+
+- Bumps stand on a 50 um grid centred on the block, 10 columns from x = 12.168 um and 6 rows from
+  y = 23.230 um, VDD and VSS alternating as a checkerboard, with VDD at the lower-left bump.
+- That makes 30 bumps of each net, each with a 20 um landing.
+- Under each bump column run two VDD straps on M9 west of its centre and two VSS straps east of it,
+  at 2 and 6 um from the centre. Each bump feeds the two straps of its own net at three points, 6 um
+  apart, which gives 180 feed points.
+- The chip must place the block so that this grid falls on its own bump grid.
+
+The static drop limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the virus power
+itself, taking the bumps as ideal sources. It is split between the levels, whose drops add.
+
+==============================  ===============  ========================================================
+level                           limit            measured (virus run)
+==============================  ===============  ========================================================
+top, bumps to the slices' pins  2.0% (12.6 mV)   5.79% VDD and 5.66% VSS in top sign-off 2, with each slice
+                                                 pin drawn at one node, and 2.10% VDD and 1.93% VSS in the
+                                                 project's ir-slices check on the same layout
+slice, M6 pins to the cells     0.4% (2.5 mV)    0.162% (1.02 mV) in slice sign-off 3
+==============================  ===============  ========================================================
+
+The slice draws its current all along its M6 supply pins, which its own M5 straps tap every 2.7 um.
+A drop analysis of the block must therefore draw each pin's current where the top's M7 straps land
+on it, not at one node of the whole pin. The slice's abstract describes its M6 supply pins as
+abutting shapes no longer than the top's M7 strap pitch of 10.8 um, over exactly the same metal, so
+that an analysis that draws each pin shape's current at one node reads the slices faithfully. The
+ir-slices check cuts the pins in the same way. Drop in the package and on the chip side of the bumps
+is not included.
+
+Power
+-----
+
+The SRAM models carry no power, so sign-off takes each SRAM at the specification's figure, 2.5 mW
+for each 256x128 store SRAM and 4.0 mW for each 256x256 codebook, whatever its activity. The 26
+SRAMs account for 68 mW of the block (24 x 2.5 and 2 x 4.0), and the six of a slice for 15 mW.
+
+==================  =============================================================  ======================
+workload            figure                                                         run
+==================  =============================================================  ======================
+virus, block        269.3 mW at SS, of which 232.7 mW in the four slices, or       top sign-off 2
+                    about 427 mA per rail
+virus, one slice    58.2 mW                                                        slice sign-off 3
+sustained           the virus draws 1.28 times its power with every SRAM at its    power-ratio check on
+                    stated power in both runs, and 2.12 times with SRAM power by   top sign-off 2's layout
+                    access. The record holds the ratio only.
+==================  =============================================================  ======================
+
+The virus is the specification's 20,000-cycle run (``+test=virus``) on the final netlist, and the
+sustained run the full-rate workload of ``+test=sustained`` over three slots. Both power figures rest
+on runs without cell delays, so glitch power is left out.
+
+Hand-off
+--------
+
+``make handoff`` builds every view from a clean checkout into ``build/handoff/hbf_top`` and
+``build/handoff/hbf_slice``, and ``make signoff`` runs the whole sign-off of both levels and the
+project's own checks behind it.
+
+=======================  ===================================================================================
+view                     contents and how it is made
+=======================  ===================================================================================
+GDS                      the routed top with the four slices' layout merged in, and the slice on its own.
+                         The codebook SRAMs have no layout in the kit and stay empty cells.
+LEF                      the routed abstracts of the top and of the slice, with pins and the obstructions
+                         of the used layers, the slice's supply pins in pieces as in Supplies, bumps and drop
+Liberty                  each level at SS (0.63 V, 100 C), TT and FF, each written in a timing session of its
+                         own from the routed netlist and parasitics and an SDC without input drivers, the top
+                         with the slices' views of the same corner
+netlists                 the final Verilog of each level with the scan chains stitched, the top holding the
+                         slices as instances
+SPEF                     each level extracted from its final database at the slow and the fast corner
+SDC                      one file for each mode (``func``, ``shift``) that sources no other file, with every
+                         port delay given as a number and the clock arrival that it counts from
+activity                 the switching activity of the virus run and of the sustained run on the routed
+                         netlists, from the project's power-ratio check, each with its cycle window and the
+                         commit that made it
+IR maps and tables       the static voltage of each rail at both levels, as pictures and as tables, from
+                         the sign-off runs and the ir-slices check
+timing summaries         worst setup and hold slack of both levels in both modes at SS and FF with their
+                         worst paths, and the flat timing of the whole block
+manifest                 every file with its size, its SHA-256 and the command that made it
+=======================  ===================================================================================
+
+Each view is read back in a clean session after it is written: the GDS and LEF in KLayout, where
+cell names, outline and pins must agree, and the netlists, SPEF, Liberty and SDC in the timer, which
+must give the level's sign-off slack in both modes.
+
+The SRAMs are the kit's fakeram macros (``fakeram_256x128`` in the slices, ``fakeram7_256x256`` in
+the top). Their Liberty views are typical only (0.7 V, 25 C), so every SRAM path in the SS and FF
+views is timed from the typical view with a 10% derate either way, and its slack is an estimate.
+
+Open items
+----------
+
+- The top's drop at sign-off fails at 5.79% (VDD) and 5.66% (VSS), because the analysis draws each
+  slice pin's current at one node (top sign-off 2). With the pins drawn along their length the
+  ir-slices check reads 2.10% on VDD, at the output buffers in the south-east corner, 50 um from the
+  nearest VDD bump, and 1.93% on VSS. Both are to be run again with the slice's pins cut as above
+  and with more M7 to M9 straps along the east edge.
+- Flat timing of the routed block misses hold by 13.0 ps at FF in both modes, on the stream inputs
+  into the ingest registers behind their clock gate, which the top's own sign-off does not see.
+- The virus draws 1.28 times the sustained power with every SRAM at its stated power, against the
+  1.3 that the specification asks.
+- The plan's clock trunk with taps after the split is not built. The tree as built meets the
+  insertion, skew and port-register limits above.
+- SRAM timing and power are estimates, as above.

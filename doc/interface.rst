@@ -367,3 +367,124 @@ first beat at its port, and holds it low for at least 24 cycles.
 ``st_gnt`` rises again once the staged word is written, or after the last read beat. The coefficient
 fetch of the apply has priority over the store port at the SRAMs, and holds a staged write for at most
 two cycles. Exercise reads never delay either.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests need the same address, SRAM, port or setting in
+one cycle or in overlapping cycles. Where the order is left free, every order gives the same state at
+the ports once both requests are done, and the bench checks only that state. Each test is a run of
+the testbench, named by its plusarg (``+test=flip``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - case
+     - outcome
+     - test
+   * - A stream beat offered while the ingest transfers a record or precoder to a slice
+     - ``chs_tready`` stays low until the transfer is done, and the source holds the beat (see
+       Channel stream).
+     - ``ingest`` takes back-to-back loads no further apart than Channel stream allows, and
+       ``backlog`` queues loads behind the QR engine's bursts on the same slice.
+   * - A shift write and an honoured ``sym_first``
+     - With the write's header accepted in cycle ``t``, a ``sym_first`` from cycle ``t + 8`` on sees
+       the new value and an earlier one either value, and every RE uses exactly one setting (see
+       Registers).
+     - ``config`` writes the shift at every cycle offset of an RE, once 8 cycles and once 7 cycles
+       before a ``sym_first``, and each beat must match one setting.
+   * - An enable write less than 8 cycles before an honoured ``sym_first``
+     - The slice sees the old or the new enable.
+     - No test. The bench keeps every enable write 8 or more cycles away from a ``sym_first``.
+   * - An enable of 0 that reaches a slice in mid-symbol
+     - The symbol finishes. The next honoured ``sym_first`` loads the enable, and its RE and, at
+       ``COLUMNS = 4``, one more are discarded (see Layer symbols and chain samples).
+     - ``config`` disables slices and enables them again at chosen cycle offsets of an RE.
+   * - An honoured ``sym_first`` that loads an enable of 0 and carries ``sym_slot``
+     - The slot starts, so every pending group flips, and the RE is discarded.
+     - No test. The bench keeps ``sym_slot`` off every disabling RE, since its model does not count
+       that slot start.
+   * - A ``sym_first`` with ``sym_slot`` away from RE 0
+     - Both are ignored. No setting loads and no group flips.
+     - ``config`` sends stray ``sym_first`` with ``sym_slot`` in mid-symbol and inside group 0, with
+       a group pending across them that must flip only at the next slot start.
+   * - A precoder write and the RE that starts a slot
+     - The word is written whole. A write that completes before the RE arrives flips at this slot,
+       a later one at the next. At the ports the bounds of Precoder banks and the flip apply, and
+       between them either slot is allowed.
+     - ``flip`` sends loads at every offset from 100 cycles before to 120 cycles after a slot start,
+       half of them behind an earlier load of the same group still pending, and each group must hold
+       one precoder for a whole slot.
+   * - A group 0 precoder written after the slice has fetched group 0 for the next symbol and before
+       the RE that starts the slot
+     - It flips at this slot like any other group, and every RE of group 0 in the slot uses it.
+     - ``prefetch`` sends group 0 loads from 140 to 30 cycles before the slot starts of every slice,
+       most of them written after the fetch, and those due by the slot start must be in use from its
+       first RE.
+   * - Two precoders for one group before its flip
+     - The second replaces the first.
+     - ``flip`` as above, and ``store``, which loads group 10 in three slots in a row, the third
+       time with the complement of the first into the same bank.
+   * - The coefficient fetch and a store port access at the six SRAMs
+     - The fetch wins, and the store port access waits within the times of Store port. A load still
+       meets the bound of Precoder banks and the flip.
+     - In ``flip``, ``sustained`` and ``backlog`` every load must be in use at the first slot start
+       after its bound, and ``flip`` and ``sustained`` hold every symbol to the full rate.
+   * - Bursts of the ingest and of the QR engine on one slice's store port
+     - One whole burst at a time. The order is free, and the two requesters take turns when both
+       wait.
+     - ``backlog`` loads a slice while the engine reads its records and writes its precoders, and
+       ``store`` sends a load and then a record for group 0 in one slot, whose transfer and read by
+       the engine pass the store port after the load.
+   * - A record written while the QR engine reads the record of the same group
+     - The order is free. The engine reads the old or the new record, and the new record makes the
+       group fresh again, so the group ends on the newest record's precoder.
+     - ``overtake`` sends a second record for the group 36 cycles after the first.
+   * - A record for a group whose job is running
+     - The group becomes fresh again and is served after that job, so it ends on the newer record's
+       precoder.
+     - ``overtake`` sends second records from 36 to 456 cycles after the first, over the read, the
+       job and the write-back of the first.
+   * - A precoder load for a group whose record waits or whose job has not started to write its
+       result
+     - The fresh bit is cleared and the job is cancelled, so the group keeps the load.
+     - ``overtake`` sends loads from 36 to 456 cycles after a record, ``qr`` a record followed at
+       once by a load, and ``backlog`` records for every group and then loads in reverse order.
+   * - A precoder load while the QR engine writes the result of the same group
+     - The result is written first and the load after it, so the load replaces it.
+     - ``overtake``, with the latest loads of its sweep.
+   * - A record accepted after a precoder load for the same group
+     - Its precoder replaces the load once the job is done.
+     - ``qr`` sends a load and a record for the same group 400 cycles later.
+   * - Records of several slices and groups waiting at once
+     - They are served in the order that QR engine gives, and no other order is guaranteed.
+     - ``backlog`` sends records for groups 60 to 65 and 0 to 11 after one for group 59, and the
+       high groups must be done first. ``sustained`` keeps records of every group waiting.
+   * - A codebook write and the read of the same codebook by an issue
+     - The read wins. The write waits with ``chs_tready`` low for up to two cycles. A payload
+       accepted in cycle ``t`` or earlier is used by the issue of a ``tmg_symbol`` in cycle ``t``, a
+       later one from the next issue.
+     - ``beam`` has payloads accepted from 2 cycles before to 2 cycles after the pulse, to the beam
+       that is read and to another, and fails a beat held more than two cycles.
+   * - A schedule write and the read of the same entry by an issue
+     - The same rule, with no wait. A write that reaches the schedule in the cycle of the read leaves
+       that read with the old entry.
+     - ``beam``, with the same sweep on the entry that is read and on another.
+   * - ``tmg_symbol`` while an issue is under way
+     - Ignored, and the position does not move.
+     - ``beam`` sends pulses 3, 13 and 14 cycles after an accepted one, and ``random`` pulses closer
+       together than an issue.
+   * - ``tmg_slot`` in the cycle of a ``tmg_symbol``, or during an issue
+     - With a ``tmg_symbol`` in the same cycle the position goes to 0 first, so that issue reads
+       entry 0. During an issue the position goes to 0 for the next one, and the issue under way is
+       not changed.
+     - ``beam`` sends ``tmg_slot`` with a pulse and inside an issue.
+   * - An exercise read and a functional access to one SRAM
+     - The functional access wins, and the exercise has no effect at any port.
+     - ``virus`` sets the exercise bit under full traffic, with every chain beat and codeword
+       checked and every load held to its bound.
+   * - ``rst_n`` low while a packet, a store transfer, a symbol or an issue is under way
+     - Each is dropped, and after reset the ports start as in Reset.
+     - ``reset`` resets in mid-packet, mid-symbol and mid-issue with a QR job running, and again
+       during a record transfer.

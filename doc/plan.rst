@@ -127,83 +127,116 @@ registers sit in the spine for the west slices and in the ring for the east ones
 Ports by edge
 -------------
 
-The port list is in the interface specification. Here we give only where the ports stand.
+The port list is in the interface specification. Here we give where the ports stand in the built
+layout. At both levels the pins on the west and east edges are on M4 and those on the north and south
+edges on M5. The top's pins stand on the layer's tracks at least 0.096 um apart.
 
-=====================  ==================================================  =====
-top edge               interfaces                                          pins
-=====================  ==================================================  =====
-southwest corner       ``clk_core``                                        1
-south                  ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``   146
-west                   layer symbols of the four slices                    336
-east                   chain samples of the four slices                    524
-north                  channel stream, codeword writes, timing             329
-=====================  ==================================================  =====
+=====================  ============================================================  =====
+top edge               interfaces and place                                          pins
+=====================  ============================================================  =====
+south, x = 4.0 um      ``clk_core``, under the west end of the south ring            1
+south                  ``rst_n``, ``scan_en`` and the top's own chains 64 to 71 at   146
+                       the middle of the spine, the slice chains' ports below their
+                       top segments and slice pins
+west                   layer symbols, those of slices 0 and 1 beside their own       336
+                       pins, those of slices 2 and 3 from the die corners of their
+                       rows
+east                   chain samples, those of slices 2 and 3 beside their own       524
+                       pins, those of slices 0 and 1 from the die corners
+north                  channel stream, codeword writes and timing, spread over the   329
+                       spine
+=====================  ============================================================  =====
 
-=====================  ==================================================  =====
-slice edge             interfaces                                          pins
-=====================  ==================================================  =====
-west                   ``sym_*``, beside the apply bands                   84
-east                   ``chain_*``, beside the apply bands                 131
-north, middle          ``clk_core``, in the centre pin channel (x = 96)    1
-north, west gap        ``rst_n``, store port, ``cfg_*``, scan              121
-=====================  ==================================================  =====
+The ports of a slice in the far column start at the die corner of the slice's row, so that their
+nets run in the ring of that row (see Channels and rings).
+
+=====================  ============================================================  =====
+slice edge             interfaces and place                                          pins
+=====================  ============================================================  =====
+west                   ``sym_*``, from 2 um above the bottom to 2 um below the SRAM  84
+                       row, beside the apply bands
+east                   ``chain_*``, over the same span                               131
+north, middle          ``clk_core``, at the middle of the edge                       1
+north                  ``rst_n``, store port, ``cfg_*`` and scan, within 40 um of    121
+                       the middle
+=====================  ============================================================  =====
+
+The north edge of every slice faces the channel between the slice rows, so the 122 north pins of a
+slice reach the spine through its channel.
 
 Floorplan
 ---------
 
-The sizes below use 0.13 um2 a cell. They are estimates and will be recomputed from the trial
-synthesis.
+The outline follows the trial synthesis (see Trial synthesis) and was fixed at RTL freeze. Both
+levels use the ASAP7 site of 0.054 by 0.270 um.
 
 Slice
 ~~~~~
 
-- The cells take 70,000 x 0.13 = 9,100 um2 and the SRAMs 6 x 16.72 x 84 = 8,427 um2.
-- At 62% utilization (cells and macros over the core) the slice needs 17,527 / 0.62 = 28,270 um2.
-- At 1.3:1 the height is sqrt(28,270 / 1.3) = 147.5 um, and we take 192 x 148 um (28,416 um2).
-- At C = 2 the slice needs (5,850 + 8,427) / 0.62 = 23,030 um2, or 173 x 133 um.
+- The slice trial gave 5,203 um2 of cells, and the scan swap adds 455 um2, so with the 8,427 um2 of
+  the six SRAMs the slice holds 14,085 um2.
+- At 62% utilization the core needs 22,717 um2. At 1.3:1, with 1.08 um from die to core, that is a
+  die of 3,228 sites by 497 rows, or 174.312 x 134.190 um, around a core of 172.152 x 132.030 um
+  (22,729 um2).
+- The slice trial came out at 62.7% after the floorplan, and slice sign-off 3 at 64.9% after
+  routing, with 41,701 placed cells.
 
-Every fakeram pin is on M4 on one 84 um side, so the SRAMs stand in pairs whose pin edges face a
-12 um pin channel. The row of three pairs runs along the north edge and is 6 x 16.72 + 3 x 12 =
-136.3 um wide, against the slice width of 192 um (71%, and 79% of the 173 um of a C = 2 slice). We
-keep 4 um at each slice edge, which leaves two gaps of 23.8 um between the pairs. The centre pair is
-centred on x = 96 um.
+Every SRAM (16.72 x 84 um) has its pins on M4 along one 84 um side, so the SRAMs stand in three pairs
+whose pin edges face a 12 um channel. Both SRAMs of a pair are flipped in y, so that their clock,
+address and enable pins come to the south end of the channel, next to the store logic. The row keeps
+4 um from the west and east edges and runs along the north edge, just under the core's top edge,
+from y = 48.94 to 132.94 um. It is 6 x 16.72 + 3 x 12 = 136.32 um wide, and the two gaps between the
+pairs take the 15.0 um left on each side of the middle pair.
 
-The row takes 84 of the 148 um. The 64 um below it hold the C apply bands, which run from the west
-edge to the east edge, and a strip for the coefficient fetch and slice control. At 62% that region
-holds about 7,600 of the 9,100 um2 of cells. The rest (the store with its staging registers, and the
-hold buffers at the SRAM inputs) goes into the pin channels and gaps of the row, which have about
-7,700 um2 free. Each pin channel has 333 M3 and 250 M5 vertical tracks, against the 256 read-data
-nets of its pair that run south to the bands and about 20 address and control nets.
+Below the row the four apply columns stand in horizontal bands of 36 rows (9.72 um) each, from the
+core's bottom at 1.08 um up to 39.96 um, column 0 on top, so that symbols enter every band at its
+west end and samples leave at its east end. A strip of at least 6 um between the bands and the row's
+2 um halo is left to the coefficient fetch and the slice control. Each band is a placement region
+that holds the cells of its column. The regions shape the placement only and are released before the
+clock tree is built (see Closure decisions). Well taps stand 20 um apart, inside the 30 um that
+sign-off allows.
 
 Top
 ~~~
 
-- The height is 2 x 148 um of slices, a 12 um channel and 2 x 8 um of ring, or 324 um.
-- At 1.6:1 the width is 1.6 x 324 = 518 um.
-- The spine is 518 - 2 x 192 - 2 x 8 = 118 um wide and 308 um high.
-- The die is 518 x 324 um, or 0.168 mm2 (470 x 294 um with a 108 um spine at C = 2).
+- Two slice rows, the 12 um channel and the 8 um ring on both sides give 2 x 134.190 + 12 + 16 =
+  296.380 um, rounded up to 1,098 rows, or 296.460 um.
+- At 1.6:1 the width is 474.336 um (8,784 sites).
+- The spine is 474.336 - 2 x 174.312 - 2 x 8 = 109.712 um wide and runs the full height.
+- The die is 474.336 x 296.460 um, or 0.1406 mm2. Its rows stop one row short of the top and bottom
+  edges and four sites short of the sides, so that the pins and the outermost rail keep apart.
 
-The slices form a 2 x 2 array. The south row (slices 0 and 2) is placed R0 and the north row
-(slices 1 and 3) MX, so every slice's north edge faces the channel and its apply bands face the die
-edge. The spine between the west and east pairs holds the top logic: ingest and beam controller at
-its north end beside their pins, the two codebooks below them, and the QR engine, arbiters and reset
-pipeline further south. The codebooks form one pair about a 12 um pin channel, 2 x 33.25 + 12 =
-78.5 um wide against the 118 um spine. The top's cells and codebooks need 4,160 + 5,586 um2, only 27%
-of the spine, and the rest of it takes the crossing repeaters, the top pipeline registers and the
-clock trunk. The outline is therefore set by the aspect ratio, not by the top's own cells.
+The slices form a 2 x 2 array. The south row (slices 0 and 2) is placed R0 and the north row (slices
+1 and 3) MX, so every slice's north edge faces the channel and its apply bands face the die edge.
+The two codebook SRAMs (33.25 x 84 um) stand against the sides of the spine just north of the
+level of the channels, with their pin edges turned to each other, so the beam controller fills the 35.2 um
+between them. The rest of the spine holds the QR engine, the ingest, the arbiters and the reset
+pipeline, where placement puts them. The top's 6,893 um2 of cells (top sign-off 2) and the
+codebooks' 5,586 um2 fill 38% of the spine, so the outline is still set by the slices and the aspect
+ratio, not by the top's own cells.
 
-==================  ==============  ==============
-region              x (um)          y (um)
-==================  ==============  ==============
-die                 0 to 518        0 to 324
-slice 0, R0         8 to 200        8 to 156
-slice 1, MX         8 to 200        168 to 316
-west channel        8 to 200        156 to 168
-spine               200 to 318      8 to 316
-slice 2, R0         318 to 510      8 to 156
-slice 3, MX         318 to 510      168 to 316
-east channel        318 to 510      156 to 168
-==================  ==============  ==============
+The regions below are those of the placed floorplan, where the macros sit on the routing grid,
+within 30 nm of the sums above.
+
+==================  ======================  ======================
+region              x (um)                  y (um)
+==================  ======================  ======================
+die                 0 to 474.336            0 to 296.460
+slice 0, R0         8.016 to 182.328        8.016 to 142.206
+slice 1, MX         8.016 to 182.328        154.218 to 288.408
+west channel        8.016 to 182.328        142.206 to 154.218
+spine               182.328 to 292.032      0 to 296.460
+codebook 0, MY      186.312 to 219.562      158.208 to 242.208
+codebook 1, R0      254.774 to 288.024      158.208 to 242.208
+slice 2, R0         292.032 to 466.344      8.016 to 142.206
+slice 3, MX         292.032 to 466.344      154.218 to 288.408
+east channel        292.032 to 466.344      142.206 to 154.218
+==================  ======================  ======================
+
+Every slice and codebook keeps a 2 um halo. The channels and the rings beside the slices carry soft
+placement blockages, so that placement leaves their lower horizontal tracks to the nets that cross
+them. Taps, end caps and repair buffers may still stand there. The top is placed at a density of
+0.50, since at 0.60 global routing left overflowed edges in the spine's logic.
 
 Channels and rings
 ~~~~~~~~~~~~~~~~~~
@@ -212,7 +245,9 @@ A slice routes M1 to M6, so over a slice only M7 (vertical) is free to the top. 
 therefore runs in the channel or in the ring. The channel carries only the north-edge nets of each
 slice (122 a slice, 244 at the cut beside the spine). The crossing buses run in the ring of their row.
 The south ring carries slice 2's symbols under slice 0 and slice 0's samples under slice 2, and the
-north ring does the same for slices 3 and 1.
+north ring does the same for slices 3 and 1. The slices' scan outputs are the exception. Their ports
+stand on the south edge, so each is driven straight over its slice on M7 by one strong buffer beside
+the slice pin.
 
 We counted the horizontal tracks on M2, M4 and M6 with the pitches of the ASAP7 technology LEF
 (0.036, 0.048 and 0.064 um). M2 is slow over long runs, so we also give M4 and M6 alone.
@@ -225,102 +260,119 @@ ring, symbols      8 um   513         291      84    16%               29%
 ring, samples      8 um   513         291      131   26%               45%
 =================  =====  ==========  =======  ====  ================  ===========
 
-The flow's M2 tracks follow the cell rows (7 per 270 nm), and its global router takes a 25% layer
-adjustment, which brings the channel to about 560 tracks (44%) and the ring to about 370 (35% for
-the samples). The clock trunk adds one net with its own spacing to the south ring and to the channel.
-
-Pins per edge
-~~~~~~~~~~~~~
-
-Pins on the west and east edges are on M4 and M6, and on the north and south edges on M5 and M7
-(M3 and M5 inside a slice).
-
-==============  ===========================  ======  ========  ====
-edge            span                         pins    tracks    use
-==============  ===========================  ======  ========  ====
-top west        72 um at each end            168     2,625     6%
-top east        72 um at each end            262     2,625     10%
-top north       spine, 118 um                329     4,301     8%
-top south       spine, 118 um                146     4,301     3%
-slice west      64 um beside the bands       84      2,333     4%
-slice east      64 um beside the bands       131     2,333     6%
-slice north     west gap, 23.8 um            121     1,158     10%
-==============  ===========================  ======  ========  ====
-
-The 72 um spans are the 64 um of the apply bands and the 8 um of the ring beyond them.
-
-Clock
------
-
-The pin is at the southwest corner, beside the chip PLL. The trunk runs east along the south ring to
-the middle of the spine (about 259 um), north up the spine to the channel (about 158 um), and splits
-west and east along the channel to the four slice clock pins (about 155 um each way). The slice clock
-pin sits at the exact middle of the north edge, so the four slices are equidistant from the split.
-That is about 570 um of buffered wire from the pin to each slice.
-
-The slices' Liberty views carry their internal clock latency, and the top's registers are balanced
-against it. Every port register of the top is clocked from taps after the split, with matched wire,
-and never through delay chains near the root. ASAP7 has one RC set, and delay cells speed up about
-twice as much as wire at the fast corner, so a delay chain that balances at the slow corner is about
-64 ps off at the fast one.
-
-=================================================  ==========================================
-budget                                             ps
-=================================================  ==========================================
-insertion, pin to any register (limit 650)         trunk 300, slice tree 300, margin 50
-skew within a slice (limit 60)                     60
-slice clock pins                                   within 30 of each other
-top registers                                      within 30 of the mean of the slice registers
-top port registers, slow and fast corners          within 30 of their mean (sign-off 40.7)
-=================================================  ==========================================
-
-Across the block the slice registers lie within 15 + 30 = 45 ps of their mean (half the pin spread
-plus half the slice skew), and the top registers within 30 ps, so the block skew is at most 90 ps
-against the limit of 120. The 40.7 ps window is 5% of the period. Sign-off counts one level's
-registers only, so insertion and skew are measured by the project's own script on the flat routed
-database.
+Global routing leaves 50% of M2, 30% of M3 and 20% of M4 to M7 to the detailed router. The top trial
+routed globally with no overflow, with its fullest corridors at 80 of 104 derated M2 tracks in the
+north ring and 91 of 133 M4 tracks in the south ring. Top sign-off 2 routed with no overflow and no
+DRC marker.
 
 Power grid and IR
 -----------------
 
-The virus power below is an estimate at 0.63 V. The SRAM figures are the specification's estimates,
-since the models carry no power.
+The slice's grid ends in its M6 straps, which are also its supply pins. The top's M7 straps land on
+them, and the top's M8 and M9 carry power only.
 
-=================================  ==========
-part                               mW
-=================================  ==========
-slice logic                        60
-slice SRAMs, 6 x 2.5               15
-four slices                        300
-top logic                          27
-codebooks, 2 x 4.0                 8
-block                              335
-=================================  ==========
+=====  ==========================================  ==============  ========  ==============
+level  layer                                       width (um)      pitch     direction
+=====  ==========================================  ==============  ========  ==============
+slice  M1, M2 rails                                0.018           row       along the rows
+slice  M5 straps, crossing the SRAMs' M4 pins      0.216           2.7 um    north to south
+slice  M6 straps, the slice's supply pins          0.288           5.4 um    east to west
+top    M1, M2 rails                                0.018           row       along the rows
+top    M5 straps, spine, ring and channels         0.12            5.4 um    north to south
+top    M6 straps, spine, ring and channels         0.288           5.4 um    east to west
+top    M7 straps over the whole die                0.544           10.8 um   north to south
+top    M8 straps                                   1.6             10 um     east to west
+top    M9 straps, two of each net a bump column    1.6             50 um     north to south
+=====  ==========================================  ==============  ========  ==============
 
-That is 2.0 W/mm2 over 0.168 mm2 and 532 mA per rail (665 mA at 1.25 times).
+The slice's M5 straps have twice the stock density and width, which on the dense apply bands halved
+the drop from the M6 pins at a fifth of the M5 tracks. Six of them cross every SRAM and drop onto its
+M4 supply pins through vias of one cut row, whose M4 pad stays on the pin (see Closure decisions).
+The top joins M6 to M7 and M8 to M9 with a wider cut pitch than the generator's default, which keeps
+the deck's cut spacing. The platform gives M8 and M9 no resistance, so the top sets the values of
+the extraction rules before the drop analysis.
 
-The limit is 3% per rail at 1.25 times virus power. Static drop scales with current, so this is
-3 / 1.25 = 2.4% at virus power. We divide it between the levels, whose drops add.
+Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating as a checkerboard. On this
+outline the grid has 10 columns and 6 rows, or 30 bumps of each rail. Under each 20 um landing run
+two M9 straps of each net, VDD at 2 and 6 um west of the column centre and VSS at 2 and 6 um east of
+it, and each bump feeds its own net's straps at three points. The bump map and the power sources for
+sign-off come from one script that reads the die outline.
+
+The static drop limit is 3% per rail at 1.25 times the virus power. Static drop scales with current,
+so this is 3 / 1.25 = 2.4% at virus power. We divide it between the levels, whose drops add.
 
 - The top, from the bumps to the slice pins, takes 2.0%, or 12.6 mV of 630 mV.
 - The slice, from its M6 pins to the cells, takes 0.4%, or 2.5 mV.
 
-The slice grid has M1 and M2 rails, M5 and M6 straps, and pins on M6 over the whole slice. The M5
-straps cross the SRAMs' M4 supply pins.
+=================================  ============  =============================================
+part                               estimate      virus run
+=================================  ============  =============================================
+one slice, SRAMs at 2.5 mW         75 mW         58.2 mW (slice sign-off 3)
+top, codebooks at 4.0 mW           35 mW         36.6 mW (top sign-off 2, less its slices)
+block                              335 mW        269.3 mW (top sign-off 2)
+=================================  ============  =============================================
 
-At the top, M7 straps drop onto the slices' M6 pins and onto the spine's own grid. M8 and M9 carry
-power only, as wide straps. Bumps sit on a 50 um grid over the whole die, VDD and VSS alternating as
-a checkerboard, and each bump feeds the M9 straps under its 20 um landing. On this outline a centred
-grid of 10 by 7 bumps fits (35 of each rail), or about 15 mA a bump at virus power. The bump map and
-the power sources for sign-off come from one script that reads the die outline.
+The block's 269.3 mW is 1.9 W/mm2 and 427 mA per rail, or 14 mA a bump. The slice's drop is
+0.162% (1.02 mV) in slice sign-off 3, well inside its 0.4%. At the top, sign-off reads 5.79% (VDD)
+and 5.66% (VSS) in top sign-off 2, because its analysis draws the current of each slice pin from one
+node, so the current runs up to 87 um along a 0.288 um pin that the slice's own straps tap every
+2.7 um. The project's ir-slices check draws each slice pin in pieces of the top's strap pitch and
+reads 2.10% (VDD) and 1.93% (VSS) on the same layout, with the slices at 1.1 to 1.4% and the worst
+VDD drop at the output buffers in the south-east corner, 50 um from the nearest VDD bump. Three more
+pairs of M9 straps between the bump columns moved the sign-off figure only from 5.79% to 5.63%, so
+they were not kept.
 
-The hot spots are the clock trunk near the southwest corner, the crossing repeaters in the rings and
-the apply bands, which sit beside those repeaters, with the 512 east outputs leaving under the same
-straps. We clear them with straps and vias first, and with spread buffers only where timing shows
-slack, to avoid giving back the timing those buffers bought.
+Two changes follow. The slice's M6 supply pins are described in its abstract as abutting shapes no
+longer than the top's M7 strap pitch of 10.8 um, over exactly the same metal, because the slice
+draws its current along the whole pin, and a drop analysis that draws each pin shape's current at
+one node then reads the slices faithfully. The layout of the slice does not change. The east edge,
+whose output buffers carry the worst drop, gets more straps on M7 to M9.
 
 The virus average power must be at least 1.3 times that of the sustained run, for the whole block on
 the same workload.
+
+Clock
+-----
+
+The pin is at the south-west corner, at x = 4.0 um under the west end of the south ring, beside the
+chip PLL. Each level's tree is built by the flow's tree builder from its own clock pin, with these
+bounds:
+
+- The slice holds its skew to 40 ps against its limit of 60 ps, and register clock pins to 70 ps of
+  slew at the slow corner. Its pin is at the middle of its north edge, so the four slices are alike.
+- The top holds the skew among its own registers to 25 ps, so that its port registers stay inside
+  sign-off's window of 5% of the period (40.7 ps) at both corners. Its trunk runs about 450 um from
+  the corner pin to the east slices, and is built from ``BUFx12f_ASAP7_75t_L`` buffers behind a
+  ``BUFx16f_ASAP7_75t_L`` root. The tree is planned with the resistance of M5, since it is routed on
+  M4 and up, where the platform's clock wire values would buffer the trunk far too often.
+- The codebook SRAMs' clock pins are taken off the clock for the tree, since the tree builder put them
+  on one macro tree with the slices and clocked them well ahead of the registers around them. Each
+  then gets its own copy of the leaf buffer of the nearest ungated register, fed from the same
+  branch.
+- The port budgets count from the mean clock arrival at the registers, which exists only once the
+  tree is built. Both levels read their constraints again after the tree and repair timing there.
+
+The slices' Liberty views carry their internal clock latency, so the top's sign-off times the
+slices with it. The planned trunk, with every top port register clocked from taps after the split,
+is not built (Gopalganj-HBF design review, row DR4). The tree as built meets the insertion, skew and
+port-register limits, but it does not balance the top's gated registers against the slices'
+latency, as the flat timing below shows.
+
+===============================================  =============  ============  ============
+figure                                           limit or plan  SS            FF
+===============================================  =============  ============  ============
+insertion, pin to any register                   650 ps         548.6 ps      352.2 ps
+slice latency (slice sign-off 3)                 300 ps         275 ps
+skew within a slice                              60 ps          22.0 ps       18.3 ps
+skew across the block                            120 ps         39.1 ps       41.6 ps
+top port registers about their mean              30 ps          19.0 ps       8.0 ps
+===============================================  =============  ============  ============
+
+Apart from the slice latency, the figures are those of the project's clock-tree check on the flat
+routed database of top sign-off 2, since sign-off counts one level's registers only. Flat timing of
+that database misses hold by 13.0 ps at FF on the stream inputs. The ingest registers behind their
+clock gate are clocked 63 ps after the block's mean at FF, which the slices' registers set, and the
+top's own sign-off, timed on the slice's Liberty view, does not see it.
 
 Test
 ----
@@ -328,10 +380,16 @@ Test
 We use full scan with SDFH flops. They have only an inverting output, so chains invert. The flops are
 swapped after the floorplan and stitched by location after global placement.
 
-- Each slice has 16 chains and the top 72 (``scan_in[71:0]``, ``scan_out[71:0]``), each under
-  about 700 flops. 64 of the top's chains run through a slice chain after a segment of top flops
-  (see Trial synthesis).
-- At 100 MHz a 700-flop chain shifts in 7 us.
+- Each slice has 16 chains, and the top has 72 ports (``scan_in[71:0]``, ``scan_out[71:0]``). The
+  top's flops are stitched into a segment ahead of each of the 64 slice chains and into 8 chains of
+  their own on ports 64 to 71 (see Trial synthesis).
+- The segments and the top's own chains are balanced against the slice's longest chain of 391 flops.
+  With the 7,559 top flops and 6,241 slice flops of top sign-off 2 a segment holds
+  (7,559 - 8 x 391) / 72 = 61 flops, so chains 0 to 63 hold 451 or 452 flops and chains 64 to 71
+  hold 456 or 457.
+- At 100 MHz the longest chain shifts in 4.6 us.
+- A chain runs within one clock-gate branch as long as it can, because every hop between branches
+  needs hold buffers for the skew between them.
 - The scan ports stand in the RTL with outputs tied low, and are listed as inserted.
 - ``scan_en`` gets a buffer tree.
 - In the shift mode ``scan_en`` is a timed port with the shift budget, not a constant, so that shift
@@ -345,7 +403,64 @@ swapped after the floorplan and stitched by location after global placement.
   ``scan_en``, because the top's segments drive them in the layout and the ports in the RTL. The
   slice's own proof shows that with ``scan_en`` at 0 they reach nothing.
 
-The minimum reset length is 16 cycles, which covers the reset pipeline and the apply pipeline.
+The project's scan-shift simulation flushed every chain of the routed block, 32,523 flops in 72
+chains, on the layout of top sign-off 2. The minimum reset length is 16 cycles, which covers the
+reset pipeline and the apply pipeline.
+
+Closure decisions
+-----------------
+
+The decisions below shaped the layout as built. The last column names the runs that showed the
+need and the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - decision
+     - reason and result
+     - runs
+   * - Slice outline derived again from the measured cells, 174.312 x 134.190 um
+     - The first synthesis gave 36,591 cells against the estimate's 70,000.
+     - slice trial
+   * - Band regions released before the clock tree
+     - With the bands in force the leaf buffers stayed out of them, at 89.6 ps of clock-pin slew at
+       SS, 77 ps of skew and up to 395 ps of latency. Released, the tree gave 286 to 294 ps of
+       latency, 8 ps of skew and 29 ps of slew at the typical corner.
+     - slice trial
+   * - Chains stitched by location within each clock-gate branch
+     - The hold buffers after the tree fell from 3,256 to about 2,000.
+     - slice trial
+   * - The top's flops in 64 segments ahead of the slice chains and 8 chains of their own
+     - 9,616 top flops in the planned 8 top chains would have been 1,202 flops a chain, against 700.
+     - top trial
+   * - Slice M5 straps at twice the stock density and width
+     - On the dense apply bands this halved the drop from the M6 pins. The slice reads 0.162% on the
+       virus run against its 0.4%.
+     - slice sign-off 3
+   * - Setup repaired with 30 ps in hand at the top, with hold repair stopping where it would break it
+     - Hold buffers at FF on the west symbol inputs missed setup at SS by 4.4 ps. Setup now has
+       +6.6 ps and hold +0.4 ps.
+     - top sign-off 1, top sign-off 2
+   * - Each codebook SRAM clocked by its own buffer from the register tree
+     - Hung on a register leaf, its clock pin slowed that leaf to 81.0 ps of slew at TT against 60.
+       Now 25.8 ps.
+     - top sign-off 1, top sign-off 2
+   * - SRAM supply vias of one cut row with an M4 pad on the pin
+     - At the top, where the SRAM has no layout, the generator's 0.096 um pads broke M4.W.3 4,315
+       times. Now no marker.
+     - top sign-off 1, top sign-off 2
+   * - The slices' ``scan_in`` held at 0 in the functional comparisons of the top
+     - The top's segments drive those pins in the layout and the ports in the RTL, so 64 slice
+       inputs differed. The equivalence and RTL comparisons now pass.
+     - top sign-off 1, top sign-off 2
+   * - Three more pairs of M9 straps between the bump columns, not kept
+     - The sign-off drop moved only from 5.79% to 5.63%.
+     - top sign-off 2
+   * - Slice supply pins described in pieces of 10.8 um, more straps along the east edge
+     - The top's drop is read with the slice pins at one node, and the worst drop of the ir-slices
+       check sits at the east edge's output buffers.
+     - top sign-off 2, to be run again
 
 Sign-off levels
 ---------------
