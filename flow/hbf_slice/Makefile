@@ -13,4 +13,13 @@ SYNTH_KEEP := hbf_apply_col
 SUPPLY_PIN_PIECE := 10.8
 
 .DEFAULT_GOAL := placed
+FINISH_TARGETS := final-image
 include $(HBF_ROOT)/tools/flow.mk
+
+# PICTURE OF THE ROUTED SLICE
+# Cells, SRAMs and the clock tree, with the other wires hidden.
+.PHONY: final-image
+final-image:
+	mkdir -p $(VIEWS)
+	cd $(HBF_ROOT) && QT_QPA_PLATFORM=offscreen HBF_DEF=$(RESULTS)/6_final.def HBF_IMAGE=$(VIEWS)/final.png \
+	  HBF_IMAGE_RESOLUTION=0.2 $(PICTURE_EXE) -exit -no_splash $(IMAGE_SCRIPT) > $(VIEWS)/final_image.log 2>&1

@@ -50,6 +50,9 @@ final-image:
 	cd $(HBF_ROOT) && QT_QPA_PLATFORM=offscreen HBF_DEF=$(RESULTS)/6_final.def HBF_IMAGE=$(VIEWS)/final.png \
 	  HBF_LEFS="$(IMAGE_LEFS)" HBF_IMAGE_LAYERS="M4 M5 M6 M7" $(PICTURE_EXE) -exit -no_splash $(IMAGE_SCRIPT) \
 	  > $(VIEWS)/final_image.log 2>&1
+	cd $(HBF_ROOT) && QT_QPA_PLATFORM=offscreen HBF_DEF=$(RESULTS)/6_final.def HBF_IMAGE=$(VIEWS)/final_clock.png \
+	  HBF_LEFS="$(IMAGE_LEFS)" HBF_IMAGE_LAYERS="M4 M5 M6 M7" HBF_IMAGE_NETS=Clock HBF_IMAGE_PIXELS=800 \
+	  $(PICTURE_EXE) -exit -no_splash $(IMAGE_SCRIPT) > $(VIEWS)/final_clock_image.log 2>&1
 
 # CONGESTION OF THE PLACEMENT
 .PHONY: congestion

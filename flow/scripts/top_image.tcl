@@ -15,7 +15,15 @@ proc draw {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Nets/*" visible true
+  # HBF_IMAGE_NETS names the kinds of net drawn, such as Clock for the clock tree alone.
+  if {[info exists ::env(HBF_IMAGE_NETS)]} {
+    gui::set_display_controls "Nets/*" visible false
+    foreach kind $::env(HBF_IMAGE_NETS) {
+      gui::set_display_controls "Nets/$kind" visible true
+    }
+  } else {
+    gui::set_display_controls "Nets/*" visible true
+  }
   set layers [expr {[info exists ::env(HBF_IMAGE_LAYERS)] ? $::env(HBF_IMAGE_LAYERS) : {M4 M5}}]
   foreach layer $layers {
     gui::set_display_controls "Layers/$layer" visible true
