@@ -46,9 +46,8 @@ $(NETLIST): $(RTL) $(SDC) $(HBF_ROOT)/constraints/clocks.sdc $(HBF_ROOT)/tools/s
 # laypnr's tree builder spends skew on timing unless bounded, so skew is held to 40 ps against the
 # 60 ps of a slice, and register clock pins to 70 ps of slew at the slow corner.
 # The top holds its own registers to 25 ps, so that its port registers keep inside sign-off's window
-# of 40.7 ps at both corners. Its trunk runs about 450 um from the corner pin to the east slices, and
-# with BUFx12f and a BUFx16f root the slice pins came 90 ps earlier than with the stock choice, which
-# brought the top's registers from 680 to 590 ps of insertion.
+# of 40.7 ps at both corners. Its trunk and arms are built by script, and laypnr builds only below the
+# taps and clock gates that the script names, each tree with BUFx12f and a BUFx16f root.
 ifeq ($(LEVEL),hbf_top)
 PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_sink_slew 70 \
   -tree_buf BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L
@@ -60,6 +59,10 @@ PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sin
 PNR_SETTINGS ?=
 ifneq ($(wildcard $(HBF_ROOT)/tools/pnr_$(subst hbf_,,$(LEVEL)).tcl),)
 PNR_SETTINGS := HBF_TOOL_SETTINGS=$(HBF_ROOT)/tools/pnr_$(subst hbf_,,$(LEVEL)).tcl
+endif
+# The top's clock balance prices its branches with laypnr's estimate of extraction (pnr_clock.tcl).
+ifeq ($(LEVEL),hbf_top)
+PNR_SETTINGS += HBF_CLOCK_ESTIMATE=$(HBF_ROOT)/tools/pnr_clock.tcl
 endif
 
 ORFS = cd $(HBF_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -99,8 +102,6 @@ clean_floorplan clean_place clean_cts clean_route clean_finish:
 # placed.def is for the early sign-off check, the LEF abstract for the floorplan of the level above
 # (a level without one leaves PLACED_LEF empty). The picture script reads the LEFs of IMAGE_LEFS.
 PLACED_LEF ?= $(VIEWS)/$(LEVEL)_placed.lef
-SUPPLY_PIN_PIECE ?=
-ABSTRACT = HBF_SUPPLY_PIN_PIECE=$(SUPPLY_PIN_PIECE) $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/abstract_views.tcl
 IMAGE_SCRIPT ?= flow/scripts/slice_image.tcl
 IMAGE_LEFS ?=
 
@@ -108,7 +109,7 @@ IMAGE_LEFS ?=
 placed: place
 	mkdir -p $(VIEWS)
 	cd $(HBF_ROOT) && HBF_ODB=$(RESULTS)/3_place.odb HBF_DEF=$(VIEWS)/placed.def HBF_LEF=$(PLACED_LEF) \
-	  $(ABSTRACT) > $(VIEWS)/views.log 2>&1
+	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/abstract_views.tcl > $(VIEWS)/views.log 2>&1
 	cd $(HBF_ROOT) && QT_QPA_PLATFORM=offscreen HBF_DEF=$(VIEWS)/placed.def HBF_IMAGE=$(VIEWS)/placed.png \
 	  HBF_LEFS="$(IMAGE_LEFS)" $(PICTURE_EXE) -exit -no_splash $(IMAGE_SCRIPT) > $(VIEWS)/image.log 2>&1
 
@@ -128,9 +129,10 @@ VIEW_FILES := $(VIEWS)/$(LEVEL).lef $(foreach entry,$(VIEW_CORNERS),$(VIEWS)/$(L
 views: finish
 	$(MAKE) --no-print-directory $(VIEW_FILES)
 
-$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.odb $(HBF_ROOT)/flow/scripts/abstract_views.tcl $(HBF_ROOT)/flow/$(LEVEL)/Makefile
+$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
-	cd $(HBF_ROOT) && HBF_ODB=$< HBF_LEF=$@ $(ABSTRACT) > $(VIEWS)/abstract.log 2>&1
+	cd $(HBF_ROOT) && HBF_ODB=$< HBF_LEF=$@ \
+	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/abstract_views.tcl > $(VIEWS)/abstract.log 2>&1
 
 $(VIEWS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SDC) \
   $(foreach entry,$(VIEW_CORNERS),$(subst CORNER,$(firstword $(subst :, ,$(entry))),$(VIEW_MACRO_LIBS)))
