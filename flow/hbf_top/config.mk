@@ -80,6 +80,20 @@ export HBF_SCAN_OUT_BUFFER = BUFx6f_ASAP7_75t_L
 # port budgets count from the tree's mean arrival, so timing is repaired after the constraints are
 # read again (HBF_SDC_FILE, since the flow drops SDC_FILE by then).
 export PRE_CTS_TCL = $(HBF_FLOW)/scripts/top_cts_prepare.tcl
+# The trunk, its arms to the slices and the taps of the top's branches are built by script before the
+# tree, with a repeater every 75 um at most. After the tree each tap is delayed to meet the slices'
+# registers at SS and FF alike, with buffers of all three threshold voltages, whose delays scale apart
+# between the corners.
+export HBF_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export HBF_CLOCK_TRUNK_SPACING = 75
+export HBF_CLOCK_TAP_BUFFER = BUFx16f_ASAP7_75t_L
+export HBF_CLOCK_DELAY_BUFFERS = BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_R \
+  BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_R
+# The ingest gate's enable comes from chs_tvalid, and about 170 ps of gated tree stand between the
+# gate and its registers. With those registers on the slices' the gate's setup came out 7 ps short at
+# SS, so that branch aims 12 ps late at SS and 5 ps early at FF, where the payload inputs' hold binds.
+# A lead of 16 ps broke the hold of those inputs at SS in flat timing.
+export HBF_CLOCK_GATE_LEADS = u_ingest.u_gate.u_icg 12 -5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HBF_FLOW)/scripts/top_cts_repair.tcl
 export HBF_SDC_FILE = $(SDC_FILE)

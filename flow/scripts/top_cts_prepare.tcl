@@ -16,3 +16,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Took [llength $::codebook_clock_pins] codebook clock pins off the clock for the tree"
+
+# TRUNK
+source [file join [file dirname [info script]] top_clock_trunk.tcl]

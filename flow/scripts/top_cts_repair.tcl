@@ -115,6 +115,14 @@ set ::clock_tree_built 1
 read_sdc $::env(HBF_SDC_FILE)
 estimate_parasitics -placement
 
+# TAP DELAY
+# The repair goes on with the flow's own wire values, as every other stage does.
+source [file join [file dirname [info script]] top_clock_balance.tcl]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+read_sdc $::env(HBF_SDC_FILE)
+estimate_parasitics -placement
+
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper
 detailed_placement
