@@ -143,23 +143,6 @@ $(VIEWS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SDC) \
 	  HBF_VIEW=$@ HBF_MACRO_LIBS="$(subst CORNER,$*,$(VIEW_MACRO_LIBS))" \
 	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/timing_view.tcl > $(VIEWS)/view_$*.log 2>&1
 
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty at each corner, netlist, SPEF and the constraints of the routed level, gathered in
-# one folder for integration. The SDC sources the clock file beside it.
-HANDOFF := $(HBF_ROOT)/build/handoff/$(LEVEL)
-
-.PHONY: handoff
-handoff: views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(LEVEL).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(LEVEL).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL).spef
-	cp $(VIEWS)/$(LEVEL).lef $(HANDOFF)/$(LEVEL).lef
-	for entry in $(VIEW_CORNERS); do cp $(VIEWS)/$(LEVEL)_$${entry%%:*}.lib $(HANDOFF)/; done
-	cp $(SDC) $(HBF_ROOT)/constraints/clocks.sdc $(HANDOFF)/constraints/
-	ls -l $(HANDOFF) $(HANDOFF)/constraints
-
 # TOOLS ON THE MACHINE
 .PHONY: tools-check
 tools-check:
