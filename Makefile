@@ -5,7 +5,7 @@ SLICE_VIEWS := build/hbf_slice/base
 TOP_VIEWS := build/hbf_top/base
 CI := build/ci
 
-.PHONY: test bench slice top early floorplan-check layout equiv checks handoff signoff tools-check clean
+.PHONY: test bench slice top early floorplan-check layout equiv checks handoff handoff-check signoff tools-check clean
 .DEFAULT_GOAL := test
 
 # CI
@@ -47,21 +47,26 @@ equiv: slice top
 checks: slice top
 	$(MAKE) -C checks all
 
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of each level, in build/handoff.
+# HAND-OFF
+# Views of both levels, the activity of the power runs, IR maps and timing, with a manifest, in
+# build/handoff. The sign-off runs and the own checks must have run on the same layouts.
 handoff: slice top
-	$(MAKE) -C flow/hbf_slice handoff
-	$(MAKE) -C flow/hbf_top handoff
+	$(MAKE) -f tools/handoff.mk handoff HBF_ROOT=$(CURDIR)
+
+# Every view read back in a clean session, and each read-back once on a damaged copy
+handoff-check:
+	$(MAKE) -f tools/handoff.mk check cases HBF_ROOT=$(CURDIR)
 
 # SIGN-OFF
 # Every level from an empty build folder to GDS and its views, the whole sign-off run of each level,
-# slice first, and the project's own checks.
+# slice first, the project's own checks and the hand-off with its read-back. The hand-off is built
+# even when an own check fails, since it reports that check's figures too.
 signoff:
 	$(MAKE) clean
-	$(MAKE) handoff
+	$(MAKE) slice top
 	signoff run signoff/hbf_slice.toml
 	signoff run signoff/hbf_top.toml
-	$(MAKE) -C checks all
+	status=0; $(MAKE) -C checks all || status=1; $(MAKE) handoff handoff-check; exit $$status
 
 tools-check:
 	$(MAKE) -s -f tools/flow.mk tools-check HBF_ROOT=$(CURDIR) LEVEL=hbf_slice

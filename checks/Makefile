@@ -194,6 +194,7 @@ $(POWER)/%.window: $(POWER)/rtl.f
 
 # The activity starts at the rising edge that begins the window's first cycle. The list of files
 # keeps its date while only their content changes, so the bench and the netlists date the run too.
+# The commit of the checkout is kept beside the activity, which the hand-off passes on.
 $(POWER)/%.saif: $(POWER)/%.window $(POWER)/gate.f $(addprefix $(ROOT)/,$(BENCH)) $(ROOT)/checks/power_tb.sv \
   $(TOP_NETLIST) $(SLICE)/6_final.v
 	read from to < $<; \
@@ -201,6 +202,7 @@ $(POWER)/%.saif: $(POWER)/%.window $(POWER)/gate.f $(addprefix $(ROOT)/,$(BENCH)
 	cd $(ROOT) && $(RUN) "activity of $*" 3600 $(POWER)/$*.log POWER -- \
 	  $(call simulate,$(POWER)/gate.f,hbf_power_tb,+test=$* +period_ns=$(PERIOD_NS) \
 	    +window_from=$$from +window_to=$$to $(call record_activity,$@,hbf_power_tb.bench.dut,$$start_ps))
+	git -C $(ROOT) describe --always --dirty --abbrev=12 > $(POWER)/$*.commit
 
 $(POWER)/%.power: $(POWER)/%.saif $(BUILD)/slow.libs
 	read from to < $(POWER)/$*.window; \

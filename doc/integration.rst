@@ -214,42 +214,63 @@ on runs without cell delays, so glitch power is left out.
 Hand-off
 --------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/hbf_top`` and
-``build/handoff/hbf_slice``, and ``make signoff`` runs the whole sign-off of both levels and the
-project's own checks behind it.
+``make handoff`` gathers the views of both levels into ``build/handoff``, together with the power
+runs' activity, the IR maps and the timing, from the routed levels, their whole sign-off runs and
+the project's own checks. ``make handoff-check`` reads every view back, and ``make signoff`` does
+all of it from a clean checkout. The files below stand in ``hbf_slice/`` and ``hbf_top/`` for each
+level (``LEVEL``), the rest in folders of their own.
 
-=======================  ===================================================================================
-view                     contents and how it is made
-=======================  ===================================================================================
-GDS                      the routed top with the four slices' layout merged in, and the slice on its own.
-                         The codebook SRAMs have no layout in the kit and stay empty cells.
-LEF                      the routed abstracts of the top and of the slice, with pins and the obstructions
-                         of the used layers, the slice's supply pins in pieces as in Supplies, bumps and drop
-Liberty                  each level at SS (0.63 V, 100 C), TT and FF, each written in a timing session of its
-                         own from the routed netlist and parasitics and an SDC without input drivers, the top
-                         with the slices' views of the same corner
-netlists                 the final Verilog of each level with the scan chains stitched, the top holding the
-                         slices as instances
-SPEF                     each level extracted from its final database at the slow and the fast corner
-SDC                      one file for each mode (``func``, ``shift``) that sources no other file, with every
-                         port delay given as a number and the clock arrival that it counts from
-activity                 the switching activity of the virus run and of the sustained run on the routed
-                         netlists, from the project's power-ratio check, each with its cycle window and the
-                         commit that made it
-IR maps and tables       the static voltage of each rail at both levels, as pictures and as tables, from
-                         the sign-off runs and the ir-slices check
-timing summaries         worst setup and hold slack of both levels in both modes at SS and FF with their
-                         worst paths, and the flat timing of the whole block
-manifest                 every file with its size, its SHA-256 and the command that made it
-=======================  ===================================================================================
+==================================  ===========================================================
+file                                contents
+==================================  ===========================================================
+``LEVEL.gds``                       layout, the top's with the four slices' layout merged in
+                                    and the SRAMs as empty cells
+``LEVEL.lef``                       abstract with pins and routing obstructions
+``LEVEL_slow.lib``, ``_typical``,   SS (0.63 V, 100 C), TT and FF, each written in a session of
+``_fast``                           its own from the constraints without input drivers
+``LEVEL.v``                         routed netlist with the scan chains stitched, the top's with
+                                    the slices as four instances of ``hbf_slice``
+``LEVEL_slow.spef``, ``_fast``      parasitics of the final DEF, extracted as sign-off extracts
+                                    them
+``LEVEL_MODE_CORNER.sdc``           constraints of one mode (``func``, ``shift``) at the slow or
+                                    the fast corner
+``activity/virus.saif.gz``,         switching activity of the block on the routed netlists,
+``sustained.saif.gz``               with its cycle window and commit in ``virus.txt`` and
+                                    ``sustained.txt``
+``ir/LEVEL_NET.voltage.csv.gz``,    static drop at every supply pin of VDD and VSS from the
+``.png``, ``summary.txt``           sign-off runs, as a table and a map
+``timing/summary.txt``, ``*.rpt``,  worst slack of both levels in both modes at SS and FF from
+``flat_*.paths``                    sign-off with its worst paths, and the flat block's timing
+``manifest.tsv``                    every file with its size, SHA-256 and the command that
+                                    made it
+==================================  ===========================================================
 
-Each view is read back in a clean session after it is written: the GDS and LEF in KLayout, where
-cell names, outline and pins must agree, and the netlists, SPEF, Liberty and SDC in the timer, which
-must give the level's sign-off slack in both modes.
+The SPEF is extracted from the final DEF with the kit's rules and its resistance per via cut, and
+equals the parasitics of sign-off byte for byte apart from the date. ASAP7 has one set of rules,
+so the slow and the fast file hold the same extraction. The flow's own SPEF comes from the router's
+extraction, which reads about 8% more capacitance, and is not handed off.
+
+The port budgets count from the mean arrival of ``clk_core`` at the registers (see Port timing),
+which only a timer with the sign-off's arrival procedures can find. The handed-off SDC therefore
+gives each port delay as a plain number from the clock edge at ``clk_core``. The number holds the
+arrival at the register nearest the mean, which the file's header names with its early and late
+arrival at that corner. Max delays hold the late arrival and min delays the early one, inputs add
+it and outputs subtract it. That is how the sign-off timer applies a reference register, so any STA
+tool gives sign-off's slack with these files and propagated clocks. The numbers belong to this
+layout, and the SDC must be written again for any other.
+
+The read-back times each level in both modes at SS and FF in sta, from the handed-off netlist,
+SPEF, SDC and Liberty (the slice's views stand for the slices at the top). Its worst setup and
+hold slack must come within 2 ps of the level's sign-off run, which must have read the same final
+DEF and, where it read one, the same GDS.
+KLayout reads the GDS and the LEF, whose top cell, outline and pins must agree. The LEF's pins must
+also agree in name and direction with the netlist's ports and every Liberty view, and the top's GDS
+must hold the slice's own layout. The manifest is checked against every file.
 
 The SRAMs are the kit's fakeram macros (``fakeram_256x128`` in the slices, ``fakeram7_256x256`` in
-the top). Their Liberty views are typical only (0.7 V, 25 C), so every SRAM path in the SS and FF
-views is timed from the typical view with a 10% derate either way, and its slack is an estimate.
+the top). Their Liberty views are typical only (0.7 V, 25 C) and carry no power. Every SRAM path in
+the SS and FF views is therefore timed from the typical view with a derate, and the SRAM power in the
+IR maps is the specification's estimate of 2.5 mW and 4.0 mW a macro. Both are estimates.
 
 Open items
 ----------

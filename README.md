@@ -73,15 +73,18 @@ of both levels and both analyses are in `runs/` (`ir_*.png`).
 ## Tools
 
 The project needs the sign-off command `signoff` (version 1.6d), OpenROAD-flow-scripts in
-`$FLOW_HOME` with OpenROAD, Yosys, KLayout and Verilator, and the four tools that `tools/README.rst`
-names with their versions and the steps they run.
+`$FLOW_HOME` with OpenROAD, OpenSTA (`sta`), Yosys, KLayout and Verilator, KLayout's Python module
+in `$PYTHON_EXE` for the hand-off's read-back, and the four tools that `tools/README.rst` names
+with their versions and the steps they run.
 
 ## Building and testing
 
 ```
 make test          # what CI runs (.ci/run calls it)
-make handoff       # both levels to GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC in build/handoff
-make signoff       # an empty build folder to the views, the whole sign-off of both levels, and the own checks
+make handoff       # views, activity, IR maps and timing of both levels, with a manifest, in build/handoff
+make handoff-check # every hand-off view read back in a clean session, and once damaged
+make signoff       # an empty build folder to the views, the whole sign-off of both levels, the own checks
+                   # and the hand-off
 make -C checks all # the project's own checks on the built layouts
 ```
 
