@@ -115,16 +115,19 @@ if {[dict size $copies]} {
   if {[llength $own] == 0} {
     stop "no port registers found at the top"
   }
-  set mean [expr {[tcl::mathop::+ {*}[lmap pin $own {dict get $arrivals $pin}]] / [llength $own]}]
+  # The port budgets count from the whole block's mean arrival, which the slices' registers set in
+  # flat timing, so the top's port registers are held to that mean, and to their own for reference.
+  set own_mean [expr {[tcl::mathop::+ {*}[lmap pin $own {dict get $arrivals $pin}]] / [llength $own]}]
+  set block_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set worst 0.0
   foreach pin $own {
-    set off [expr {abs([dict get $arrivals $pin] - $mean)}]
+    set off [expr {abs([dict get $arrivals $pin] - $block_mean)}]
     if {$off >= $worst} {
       set worst $off
       set farthest $pin
     }
   }
-  result [expr {$worst <= $port_spread_limit}] [format "%d port registers within %.1f ps of their mean of %.1f ps (limit %.0f), farthest %s" \
-    [llength $own] $worst $mean $port_spread_limit $farthest]
+  result [expr {$worst <= $port_spread_limit}] [format "%d port registers within %.1f ps of the block's mean of %.1f ps (limit %.0f), farthest %s; their own mean %.1f ps" \
+    [llength $own] $worst $block_mean $port_spread_limit $farthest $own_mean]
 }
 exit $failed
