@@ -448,6 +448,12 @@ module hbf_tb;
     if (current[k].idle > 0 && data_rng[k].range(0, 99) < current[k].idle) begin
       return;
     end
+    // A virus source offers its RE only where sym_ready is high, and drives the complement in the
+    // cycle between, so that the west registers toggle in every cycle at the full RE rate.
+    if (current[k].data == DATA_VIRUS && !sym_ready[k]) begin
+      sym_data[SYM_WORD * k +: SYM_WORD] = ~virus_symbols[k];
+      return;
+    end
     n = next_re[k];
     sym_valid[k] = 1;
     sym_first[k] = (n == 0 && current[k].first) || n == current[k].stray_first;
@@ -456,7 +462,9 @@ module hbf_tb;
     if (current[k].data == DATA_VIRUS) begin
       // Symbols hold for a group, so that the products turn over on every phase. Symbols that change
       // with every RE would leave the products alike in the phases at each RE boundary.
-      if (offered_res[k] % RES_PER_GROUP == 0) virus_symbols[k] = random_symbols(data_rng[k]);
+      if (offered_res[k] % RES_PER_GROUP == 0) begin
+        virus_symbols[k] = virus_symbol_word(offered_res[k] / RES_PER_GROUP % 2 == 1);
+      end
       sym_data[SYM_WORD * k +: SYM_WORD] = virus_symbols[k];
     end else begin
       sym_data[SYM_WORD * k +: SYM_WORD] = random_symbols(data_rng[k]);
@@ -777,6 +785,7 @@ module hbf_tb;
   task automatic test_virus();
     localparam int WINDOW = 20000;
     localparam int RECORD_EVERY = 6;
+    localparam int RECORD_GROUPS = 6;    // the last groups, which take records rather than loads
     hbf_packet p;
     longint window_start;
     longint window_end;
@@ -785,9 +794,12 @@ module hbf_tb;
     int records_sent;
     int group_number;
     int slice_number;
+    logic [ST_DATA-1:0] pattern;
 
+    // With no output shift every chain sample saturates, and swings between the two full-scale
+    // values from one phase to the next.
     max_cycles = 60000 + 2 * WINDOW;
-    bring_up(4'hf, {4{4'd8}});
+    bring_up(4'hf, {4{4'd0}});
     write_register(REG_EXERCISE, 32'h1);
 
     // codeword beats that toggle every bit, on every beam
@@ -798,11 +810,19 @@ module hbf_tb;
       end
     end
 
-    // every group on a virus precoder before the apply starts
+    // Every group on a virus precoder before the apply starts. A precoder is the complement of the
+    // one in the next group and of the one for the next slice, so that the SRAM words, the ingest's
+    // payload and the coefficient registers turn over as the groups and packets follow.
+    pattern = 32'(rng.next());
     for (int g = 0; g < GROUPS; g++) begin
       for (int k = 0; k < SLICES; k++) begin
-        p = send(load_packet(k, g, virus_word(32'(rng.next()))));
+        p = send(load_packet(k, g, virus_word((g + k) % 2 ? ~pattern : pattern)));
       end
+    end
+
+    // records waiting for the QR engine from the first cycle of the window
+    for (int n = 0; n < SLICES * RECORD_GROUPS; n++) begin
+      p = send(record_packet(n % SLICES, GROUPS - RECORD_GROUPS + n / SLICES, random_word(rng, 2048)));
     end
     wait_sent(p);
     step(LOAD_DELAY);
@@ -829,12 +849,13 @@ module hbf_tb;
     while (cycle < window_end) begin
       if (stream_queue.size() < 2) begin
         if (packets % RECORD_EVERY == RECORD_EVERY - 1) begin
-          void'(send(record_packet(records_sent % SLICES, 60 + (records_sent / SLICES) % 6, random_word(rng, 2048))));
+          void'(send(record_packet(records_sent % SLICES, GROUPS - RECORD_GROUPS + (records_sent / SLICES) % RECORD_GROUPS,
+                                   random_word(rng, 2048))));
           records_sent++;
         end else begin
           slice_number = loads_sent % SLICES;
-          group_number = (loads_sent / SLICES) % 60;
-          void'(send(load_packet(slice_number, group_number, virus_word(32'(rng.next())))));
+          group_number = (loads_sent / SLICES) % (GROUPS - RECORD_GROUPS);
+          void'(send(load_packet(slice_number, group_number, virus_word((group_number + slice_number) % 2 ? ~pattern : pattern))));
           loads_sent++;
         end
         packets++;

@@ -132,14 +132,28 @@ package hbf_tb_pkg;
 
   // Precoder whose store beats alternate with their complement, and whose chains 4 to 7 are the
   // complements of chains 0 to 3, so that the beats toggle every bit on the store port and the apply
-  // columns see new coefficients in every phase.
+  // columns see new coefficients in every phase. Bits 10 and 11 of each 12-bit field fall on bits
+  // 4n+2 and 4n+3 of the pattern, which are made to differ, so that every coefficient is at full
+  // scale (a magnitude of 1,024 or more).
   function automatic word_t virus_word(logic [ST_DATA-1:0] pattern);
     word_t w;
+    for (int bit_number = 2; bit_number < ST_DATA; bit_number += 4) begin
+      pattern[bit_number + 1] = ~pattern[bit_number];
+    end
     for (int b = 0; b < ST_BEATS / 2; b++) begin
       w[ST_DATA * b +: ST_DATA] = b % 2 ? ~pattern : pattern;
       w[ST_DATA * (b + ST_BEATS / 2) +: ST_DATA] = b % 2 ? pattern : ~pattern;
     end
     return w;
+  endfunction
+
+  // Layer symbols of alternating bits, I at 341 and Q at -342 in every layer, or the complement of
+  // both. They keep every partial product row of the apply multipliers busy, where symbols of all
+  // ones or at random leave many of them idle.
+  function automatic symbols_t virus_symbol_word(bit invert);
+    symbols_t value;
+    value = {LAYERS{10'h2aa, 10'h155}};
+    return invert ? ~value : value;
   endfunction
 
   // Codebook entry whose codeword beats alternate with their complement, starting from the opposite
