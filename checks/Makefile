@@ -177,6 +177,7 @@ $(POWER)/rtl.f: $(addprefix $(ROOT)/,$(TOP_RTL) $(BENCH))
 	  $(addprefix $(ROOT)/,$(BENCH)) > $@
 
 $(POWER)/gate.f: $(BUILD)/cells/liberty.v $(TOP_NETLIST) $(SLICE)/6_final.v $(addprefix $(ROOT)/,$(BENCH)) $(ROOT)/checks/power_tb.sv
+	mkdir -p $(POWER)
 	printf '%s\n' $(ROOT)/rtl/hbf_pkg.sv $< $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) $(TOP_NETLIST) \
 	  $(SLICE)/6_final.v $(addprefix $(ROOT)/,$(BENCH)) $(ROOT)/checks/power_tb.sv > $@.new
 	$(call replace_if_changed,$@)
@@ -204,13 +205,18 @@ $(POWER)/%.saif: $(POWER)/%.window $(POWER)/gate.f $(addprefix $(ROOT)/,$(BENCH)
 	    +window_from=$$from +window_to=$$to $(call record_activity,$@,hbf_power_tb.bench.dut,$$start_ps))
 	git -C $(ROOT) describe --always --dirty --abbrev=12 > $(POWER)/$*.commit
 
-$(POWER)/%.power: $(POWER)/%.saif $(BUILD)/slow.libs
+# Each cell's power is summed by unit as well, from the names and connections in the netlists.
+$(POWER)/%.power: $(POWER)/%.saif $(BUILD)/slow.libs $(BUILD)/cells/liberty.v $(ROOT)/checks/power.tcl \
+  $(ROOT)/checks/power_units.py
 	read from to < $(POWER)/$*.window; \
 	cd $(ROOT) && $(RUN) "power of $*" 900 $(POWER)/$*.power.log -- \
 	  env HBF_WORKLOAD=$* HBF_SAIF=$< HBF_WINDOW_CYCLES=$$((to - from)) HBF_SCOPE=hbf_power_tb/bench/dut \
-	  HBF_RESULT=$@.new HBF_CORNER=slow HBF_LIBS="$$(cat $(BUILD)/slow.libs)" HBF_DESIGN=hbf_top \
-	  HBF_NETLISTS="$(TOP_NETLIST) $(SLICE)/6_final.v" HBF_SPEF="$(TOP_SPEF)" \
+	  HBF_RESULT=$@.new HBF_CELLS=$(POWER)/$*.cells HBF_CORNER=slow HBF_LIBS="$$(cat $(BUILD)/slow.libs)" \
+	  HBF_DESIGN=hbf_top HBF_NETLISTS="$(TOP_NETLIST) $(SLICE)/6_final.v" HBF_SPEF="$(TOP_SPEF)" \
 	  HBF_BLOCK_SPEF="hbf_slice $(SLICE)/6_final.spef" $(TIMER) checks/power.tcl
+	cd $(ROOT) && units=$$(python3 checks/power_units.py $(POWER)/$*.cells $(BUILD)/cells/liberty.v $(TOP_NETLIST) \
+	  $(SLICE)/6_final.v) || { echo "$$units"; exit 1; }; \
+	echo "$$units" >> $@.new
 	mv $@.new $@
 
 power-ratio: $(POWER)/sustained.power $(POWER)/virus.power
@@ -365,7 +371,7 @@ cases: $(CASE_BUILD)/slice_crossed.v
 	$(call expect_failure,utilization with the routed slice as its floorplan,$(MAKE) -s -C checks utilization BUILD=$(CASE_BUILD)/utilization FLOORPLAN_STAGE=6_final,FAIL utilization hbf_slice floorplan); \
 	$(call expect_failure,slvt with a slice counted half SLVT,$(MAKE) -s -C checks slvt BUILD=$(CASE_BUILD)/slvt SLICE_COUNTS=$(CASES)/slvt_heavy.counts,FAIL slvt whole block); \
 	$(call expect_failure,bumps with a VDD source on a VSS bump,$(MAKE) -s -C checks bumps BUILD=$(CASE_BUILD)/bumps BUMP_CONFIG=$(CASES)/bumps_wrong_net.toml,a VSS bump); \
-	$(call expect_failure,power-ratio with a weak virus,python3 checks/power_ratio.py $(CASES)/power_sustained.power $(CASES)/power_virus_low.power,FAIL power-ratio); \
+	$(call expect_failure,power-ratio with a weak virus,python3 checks/power_ratio.py $(CASES)/power_sustained.power $(CASES)/power_virus_low.power,FAIL power-ratio: virus); \
 	$(call expect_failure,interface with a test that the bench lacks,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/interface INTERFACE_TESTS=unknown,BENCH FAIL); \
 	$(call expect_failure,four-state with reset held one cycle,$(MAKE) -s -C checks four-state BUILD=$(CASE_BUILD)/four_state FOUR_STATE_ARGS=+reset_cycles=1,FOUR-STATE FAIL top); \
 	$(call expect_failure,scan-shift with scan_in 0 and 1 crossed in the slice,$(MAKE) -s -C checks scan-shift BUILD=$(CASE_BUILD)/scan_shift SLICE_SCAN_NETLIST=$(CASE_BUILD)/slice_crossed.v,SCAN FAIL chain 0); \

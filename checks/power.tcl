@@ -67,6 +67,33 @@ if {[dict size $accesses] == 0} {
   stop "no SRAMs found"
 }
 
+# CELLS
+# Each cell's power, and for a register the toggles of its output in a cycle, for the sums by unit.
+set channel [open $::env(HBF_CELLS) w]
+set corner [sta::cmd_corner]
+set period_s [sta::time_ui_sta $period]
+set registers 0
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  set master [get_property $cell ref_name]
+  if {[string match fakeram* $master]} continue
+  set toggles ""
+  if {[regexp {^S?DF} $master]} {
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $pin] != 1} {
+      stop "register [get_full_name $cell] has [llength $pin] outputs"
+    }
+    lassign [get_property $pin activity] density duty origin
+    set toggles [format %.4f [expr {$density * $period_s}]]
+    incr registers
+  }
+  puts $channel [format "%s\t%.6f\t%s" [get_full_name $cell] [expr {[lindex [sta::instance_power $cell $corner] 3] * 1000.0}] $toggles]
+}
+close $channel
+if {$registers == 0} {
+  stop "no registers found"
+}
+
 # RESULT
 set channel [open $::env(HBF_RESULT) w]
 puts $channel "logic_mw $logic"
