@@ -10,7 +10,7 @@ changed afterwards, the row gives the fix as built.
 Bench runs are named by their plusarg (``+test=flip``), flow runs in italics. A row stays open until
 every run it names has passed. The status was set from the bench runs at commit 23d6167, the top
 global route and clock tree of the top flow, and the whole sign-off runs of both levels in the run
-table, DR4 from the project's clock-tree check on the layout of top sign-off 2. The ``COLUMNS = 2`` case of DR8 was run on a scratch copy of the package, which is not kept.
+table, DR4 from the project's clock-tree and flat-timing checks on the layout of top sign-off 3. The ``COLUMNS = 2`` case of DR8 was run on a scratch copy of the package, which is not kept.
 
 .. list-table::
    :header-rows: 1
@@ -60,12 +60,12 @@ table, DR4 from the project's clock-tree check on the layout of top sign-off 2. 
      - Every top port register is clocked from taps after the split with matched wire, within 30 ps
        of their mean at both corners.
      - *top clock tree*
-     - met by measurement, not as planned: the stock tree, held to 25 ps of skew among the top's
-       registers, puts the 1,745 port registers within 19.0 ps (SS) and 8.0 ps (FF) of their mean
-       (own clock-tree check on the flat routed top), and sign-off's clocks check passes. The
-       planned trunk with taps after the split is not built. The ingest payload registers behind
-       their clock gate sit 63 ps after the flat block's mean at FF, which leaves the flat hold of
-       the stream inputs 13 ps short (open, own flat-timing check)
+     - closed: the trunk runs from the south-west pin along the south ring and up the spine, and
+       splits along both channels to the four slice clock pins. The top's registers hang on six taps
+       after the split, each delayed with buffers of all three threshold voltages to meet the slices'
+       registers at SS and FF alike. On the flat routed block the 1,745 port registers lie within
+       17.4 ps (SS) and 13.0 ps (FF) of the whole block's mean, flat timing passes in both modes at
+       both corners (hold +1.5 ps at FF), and sign-off's clocks check passes (top sign-off 3)
    * - DR5
      - ``scan_en`` held at 1 in the shift mode. A clock gate whose SE is constant 1 passes no rising
        edge in the timer, so gated registers get no shift hold repair, and a location-stitched hop

@@ -278,11 +278,11 @@ slice  M1, M2 rails                                0.018           row       alo
 slice  M5 straps, crossing the SRAMs' M4 pins      0.216           2.7 um    north to south
 slice  M6 straps, the slice's supply pins          0.288           5.4 um    east to west
 top    M1, M2 rails                                0.018           row       along the rows
-top    M5 straps, spine, ring and channels         0.12            5.4 um    north to south
+top    M5 straps, spine, ring and channels         0.216           2.7 um    north to south
 top    M6 straps, spine, ring and channels         0.288           5.4 um    east to west
 top    M7 straps over the whole die                0.544           10.8 um   north to south
 top    M8 straps                                   1.6             10 um     east to west
-top    M9 straps, two of each net a bump column    1.6             50 um     north to south
+top    M9 straps, three of each net a bump column  1.8             50 um     north to south
 =====  ==========================================  ==============  ========  ==============
 
 The slice's M5 straps have twice the stock density and width, which on the dense apply bands halved
@@ -294,8 +294,10 @@ the extraction rules before the drop analysis.
 
 Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating as a checkerboard. On this
 outline the grid has 10 columns and 6 rows, or 30 bumps of each rail. Under each 20 um landing run
-two M9 straps of each net, VDD at 2 and 6 um west of the column centre and VSS at 2 and 6 um east of
-it, and each bump feeds its own net's straps at three points. The bump map and the power sources for
+three M9 straps of each net, VDD at 2.0, 5.9 and 9.8 um west of the column centre and VSS as far
+east of it, and each bump feeds its own net's straps at nine points. The straps stand 2.1 um apart,
+because the grid generator drops, without a message, a strap that stands 2 um or less from its
+neighbour. The bump map and the power sources for
 sign-off come from one script that reads the die outline.
 
 The static drop limit is 3% per rail at 1.25 times the virus power. Static drop scales with current,
@@ -312,21 +314,21 @@ top, codebooks at 4.0 mW           35 mW         36.6 mW (top sign-off 2, less i
 block                              335 mW        269.3 mW (top sign-off 2)
 =================================  ============  =============================================
 
-The block's 269.3 mW is 1.9 W/mm2 and 427 mA per rail, or 14 mA a bump. The slice's drop is
-0.162% (1.02 mV) in slice sign-off 3, well inside its 0.4%. At the top, sign-off reads 5.79% (VDD)
-and 5.66% (VSS) in top sign-off 2, because its analysis draws the current of each slice pin from one
-node, so the current runs up to 87 um along a 0.288 um pin that the slice's own straps tap every
-2.7 um. The project's ir-slices check draws each slice pin in pieces of the top's strap pitch and
-reads 2.10% (VDD) and 1.93% (VSS) on the same layout, with the slices at 1.1 to 1.4% and the worst
-VDD drop at the output buffers in the south-east corner, 50 um from the nearest VDD bump. Three more
-pairs of M9 straps between the bump columns moved the sign-off figure only from 5.79% to 5.63%, so
-they were not kept.
+In top sign-off 2 the drop analysis read 5.79% (VDD) and 5.66% (VSS), because it draws the current
+of each slice pin shape from one node, and the slice's abstract then gave each M6 supply stripe as
+one shape 172 um long, which the slice's own straps tap every 2.7 um. The slice's M6 supply pins are
+now described in its abstract as abutting shapes no longer than the top's M7 strap pitch of 10.8 um,
+over exactly the same metal, because the slice draws its current along the whole pin. Each piece
+then takes one M6 to M7 via array of the top, and sign-off agrees with the project's ir-slices
+check within 0.003 points. The layout of the slice does not change.
 
-Two changes follow. The slice's M6 supply pins are described in its abstract as abutting shapes no
-longer than the top's M7 strap pitch of 10.8 um, over exactly the same metal, because the slice
-draws its current along the whole pin, and a drop analysis that draws each pin shape's current at
-one node then reads the slices faithfully. The layout of the slice does not change. The east edge,
-whose output buffers carry the worst drop, gets more straps on M7 to M9.
+With the pieces, the drop was 2.10% (VDD) at the output buffers of the east edge's southern corner,
+about 60 um from the nearest VDD bump, and 1.93% (VSS) at the northern one. Runs with single layers
+made ideal showed most of it along the M9 straps from the bump rows to the corners, and most of the
+rest in the top's M5 straps beside the east edge (run record Top drop: slice pins in pieces and a
+stronger top grid). The M9 straps therefore went from two of 1.6 um to three of 1.8 um a rail under
+each landing, and the top's M5 straps to the slice's width and pitch, with the bump map unchanged.
+The figures of the final layout are in the run table (top sign-off 3).
 
 The virus average power must be at least 1.3 times that of the sustained run, for the whole block on
 the same workload.
@@ -335,44 +337,52 @@ Clock
 -----
 
 The pin is at the south-west corner, at x = 4.0 um under the west end of the south ring, beside the
-chip PLL. Each level's tree is built by the flow's tree builder from its own clock pin, with these
-bounds:
+chip PLL. Each slice's tree is built by the flow's tree builder from the slice's clock pin at the
+middle of its north edge, with skew held to 40 ps against the limit of 60 ps and register clock pins
+to 70 ps of slew at the slow corner. The slices' Liberty views carry their internal latency, 275 ps
+at SS and 153 ps at FF, so the top's sign-off times the slices with it.
 
-- The slice holds its skew to 40 ps against its limit of 60 ps, and register clock pins to 70 ps of
-  slew at the slow corner. Its pin is at the middle of its north edge, so the four slices are alike.
-- The top holds the skew among its own registers to 25 ps, so that its port registers stay inside
-  sign-off's window of 5% of the period (40.7 ps) at both corners. Its trunk runs about 450 um from
-  the corner pin to the east slices, and is built from ``BUFx12f_ASAP7_75t_L`` buffers behind a
-  ``BUFx16f_ASAP7_75t_L`` root. The tree is planned with the resistance of M5, since it is routed on
-  M4 and up, where the platform's clock wire values would buffer the trunk far too often.
-- The codebook SRAMs' clock pins are taken off the clock for the tree, since the tree builder put them
-  on one macro tree with the slices and clocked them well ahead of the registers around them. Each
-  then gets its own copy of the leaf buffer of the nearest ungated register, fed from the same
-  branch.
+The top's clock structure is built by script before the tree (``top_clock_trunk.tcl``), finding the
+port, the slices, the spine, the channels and the ring by query:
+
+- The trunk runs from ``clk_core`` along the south ring to the spine and up the spine to the level
+  of the channels, with a ``BUFx16f_ASAP7_75t_L`` repeater at least every 75 um, each placed on the
+  planned path and kept from later sizing.
+- At the split two arms run west and east along the channels. Each ends in one buffer midway
+  between the clock pins of its two slices, so the four slice pins are reached within 0.8 ps.
+- The top's own registers hang on six taps after the split. Registers in the west and east rings
+  take taps at the ends of the arms and share the slices' wire, while the spine's free registers and
+  each clock gate take taps at the split. The tree builder builds only the leaf levels below the taps
+  and the gates.
+- After the tree each tap is delayed (``top_clock_balance.tcl``) so that its registers meet the mean
+  arrival of the slices' registers at SS and FF together. The slices' tree is RVT, the top's
+  buffers LVT, and the two speed up by different factors from SS to FF, so one delay can't fit both
+  corners. The chains therefore mix LVT, RVT and SLVT buffers, whose delays scale apart.
+- The ingest clock gate's enable comes from ``chs_tvalid``, and about 170 ps of gated tree stand
+  between the gate and its registers. That branch aims 12 ps late at SS and 5 ps early at FF, which
+  keeps the gate's setup and the payload inputs' hold both met.
+- The codebook SRAMs' clock pins are taken off the clock for the tree, since the tree builder put
+  them on one macro tree with the slices. Each then gets its own copy of the leaf buffer of the
+  nearest ungated register.
 - The port budgets count from the mean clock arrival at the registers, which exists only once the
-  tree is built. Both levels read their constraints again after the tree and repair timing there.
+  tree is built, so both levels read their constraints again after the tree and repair timing there.
 
-The slices' Liberty views carry their internal clock latency, so the top's sign-off times the
-slices with it. The planned trunk, with every top port register clocked from taps after the split,
-is not built (Gopalganj-HBF design review, row DR4). The tree as built meets the insertion, skew and
-port-register limits, but it does not balance the top's gated registers against the slices'
-latency, as the flat timing below shows.
+With the stock tree (top sign-off 2) the top's registers met the insertion and skew limits, but the
+ingest registers behind their gate were clocked 63 ps after the flat block's mean at FF, and flat
+hold of the stream inputs missed by 13.0 ps. The cause was the mix of threshold voltages above. The
+figures below come from the project's clock-tree check on the flat routed database of the layout
+that top sign-off 3 judged, since sign-off counts one level's registers only.
 
 ===============================================  =============  ============  ============
 figure                                           limit or plan  SS            FF
 ===============================================  =============  ============  ============
-insertion, pin to any register                   650 ps         548.6 ps      352.2 ps
-slice latency (slice sign-off 3)                 300 ps         275 ps
+insertion, pin to any register                   650 ps         571.2 ps      344.5 ps
+slice latency (slice Liberty)                    300 ps         275 ps        153 ps
 skew within a slice                              60 ps          22.0 ps       18.3 ps
-skew across the block                            120 ps         39.1 ps       41.6 ps
-top port registers about their mean              30 ps          19.0 ps       8.0 ps
+skew across the block                            120 ps         38.4 ps       24.6 ps
+top port registers about the block's mean        30 ps          17.4 ps       13.0 ps
+flat timing, worst setup / hold (both modes)     0 ps           +12.5 / +6.9  +152 / +1.5
 ===============================================  =============  ============  ============
-
-Apart from the slice latency, the figures are those of the project's clock-tree check on the flat
-routed database of top sign-off 2, since sign-off counts one level's registers only. Flat timing of
-that database misses hold by 13.0 ps at FF on the stream inputs. The ingest registers behind their
-clock gate are clocked 63 ps after the block's mean at FF, which the slices' registers set, and the
-top's own sign-off, timed on the slice's Liberty view, does not see it.
 
 Test
 ----
