@@ -9,7 +9,7 @@ hbf_slice,excepted_endpoints,0
 hbf_slice,exceptions,1
 hbf_slice,hold_slack_ns,0.007967
 hbf_slice,period_ns,0.8138
-hbf_slice,power_mw,58.1801
+hbf_slice,power_mw,59.8009
 hbf_slice,setup_slack_ns,0.021598
 hbf_slice,synth_cells,36585
 hbf_slice,timed_endpoints,33252
