@@ -22,4 +22,4 @@ include $(HBF_ROOT)/tools/flow.mk
 final-image:
 	mkdir -p $(VIEWS)
 	cd $(HBF_ROOT) && QT_QPA_PLATFORM=offscreen HBF_DEF=$(RESULTS)/6_final.def HBF_IMAGE=$(VIEWS)/final.png \
-	  HBF_IMAGE_RESOLUTION=0.2 $(PICTURE_EXE) -exit -no_splash $(IMAGE_SCRIPT) > $(VIEWS)/final_image.log 2>&1
+	  HBF_IMAGE_RESOLUTION=0.3 $(PICTURE_EXE) -exit -no_splash $(IMAGE_SCRIPT) > $(VIEWS)/final_image.log 2>&1
