@@ -61,16 +61,17 @@ clk_core   0.8138 ns (1,228.8 MHz)          10 ns (100 MHz)
 =========  ===============================  ==================
 
 The clock uncertainty is 24 ps for setup and 8 ps for hold in both modes, with 5% on-chip variation.
-On the layout of top sign-off 2 the project's clock-tree check measured the block from the pin.
+On the layout of top sign-off 3 the project's clock-tree check measured the block from the pin.
 
-================================================  ==========  ==========
-figure                                            SS          FF
-================================================  ==========  ==========
-insertion, pin to any register (limit 650 ps)     548.6 ps    352.2 ps
-skew in a slice (limit 60 ps)                     22.0 ps     18.3 ps
-skew across the block (limit 120 ps)              39.1 ps     41.6 ps
-port registers about their mean (limit 30 ps)     19.0 ps     8.0 ps
-================================================  ==========  ==========
+=======================================================  ==========  ==========
+figure                                                   SS          FF
+=======================================================  ==========  ==========
+insertion, pin to any register (limit 650 ps)            571.2 ps    344.5 ps
+mean arrival at the block's registers                    546.6 ps    329.8 ps
+skew in a slice (limit 60 ps)                            22.0 ps     18.3 ps
+skew across the block (limit 120 ps)                     38.4 ps     24.6 ps
+port registers about the block's mean (limit 30 ps)      17.4 ps     13.0 ps
+=======================================================  ==========  ==========
 
 The chip's tree must balance the registers that face the block against the mean arrival of
 ``clk_core`` at the block's registers, because the port budgets count from that arrival. The Liberty
@@ -164,9 +165,9 @@ script writes the sign-off's power sources.
 - Bumps stand on a 50 um grid centred on the block, 10 columns from x = 12.168 um and 6 rows from
   y = 23.230 um, VDD and VSS alternating as a checkerboard, with VDD at the lower-left bump.
 - That makes 30 bumps of each net, each with a 20 um landing.
-- Under each bump column run two VDD straps on M9 west of its centre and two VSS straps east of it,
-  at 2 and 6 um from the centre. Each bump feeds the two straps of its own net at three points, 6 um
-  apart, which gives 180 feed points.
+- Under each bump column run three VDD straps on M9 west of its centre and three VSS straps east of
+  it, 1.8 um wide, at 2.0, 5.9 and 9.8 um from the centre. Each bump feeds the three straps of its
+  own net at three points each, 6 um apart, which gives 270 feed points a net.
 - The chip must place the block so that this grid falls on its own bump grid.
 
 The static drop limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the virus power

@@ -89,6 +89,36 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 6,893
+   * - top grid2
+     - hbf_top
+     - 0c57c49
+     - sign-off, power and ir only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not read
+   * - top trunk5
+     - hbf_top
+     - ff0c2e2 and the clock scripts of 578d42b
+     - sign-off, slack and clocks only
+     - +9.5
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not read
+   * - top trunk, final grid
+     - hbf_top
+     - 8d4c839
+     - sign-off, slack, clocks and routing only
+     - +9.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - not read
 
 Records
 -------
@@ -100,3 +130,5 @@ Records
 - `Top sign-off 1 <top_signoff_1.rst>`_
 - `Slice sign-off 3 <slice_signoff_3.rst>`_
 - `Top sign-off 2 <top_signoff_2.rst>`_
+- `Top drop: slice pins in pieces and a stronger top grid <top_ir_grid.rst>`_
+- `Top clock: trunk, taps and their balance <top_clock_trunk.rst>`_
