@@ -119,6 +119,16 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - not read
+   * - slice sign-off 4
+     - hbf_slice
+     - 929d061
+     - sign-off, whole run with --release, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,158
 
 Records
 -------
@@ -132,3 +142,4 @@ Records
 - `Top sign-off 2 <top_signoff_2.rst>`_
 - `Top drop: slice pins in pieces and a stronger top grid <top_ir_grid.rst>`_
 - `Top clock: trunk, taps and their balance <top_clock_trunk.rst>`_
+- `Slice sign-off 4 <slice_signoff_4.rst>`_
