@@ -121,7 +121,7 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - not read
    * - slice sign-off 4
      - hbf_slice
-     - 929d061
+     - 8beee63
      - sign-off, whole run with --release, SIGNOFF PASS
      - +21.6
      - 0

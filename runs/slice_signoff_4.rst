@@ -1,7 +1,7 @@
 Slice sign-off 4 (release)
 ==========================
 
-``signoff run signoff/hbf_slice.toml -j 4 --release`` at commit 929d061, on the slice layout
+``signoff run signoff/hbf_slice.toml -j 4 --release`` at commit 8beee63, on the slice layout
 rebuilt from an empty build folder at commit ff0c2e2 (its DEF is that of slice sign-off 3), with the
 stronger power virus of commit 64d7e6a. Its power figure was written to the record first by
 ``--only power,ir --record`` (58.18 to 59.80 mW).
