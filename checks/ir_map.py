@@ -75,15 +75,24 @@ def main():
         sys.exit(f"ir_map: no pins in {path}")
 
     highest = max(drop for line in worst for drop in line if drop is not None)
+    peak_line, peak_column = next((line, column) for line in range(lines) for column in range(columns)
+                                  if worst[line][column] == highest)
     rows = []
     for line in reversed(worst):
         row = []
         for drop in line:
             row.extend((40, 40, 40) if drop is None else colour(drop / highest if highest > 0 else 0.0))
         rows.append(row)
+
+    # WORST POINT
+    # A white cross of 7 pixels a side marks the pixel of the worst drop.
+    for offset in range(-7, 8):
+        for line, column in ((peak_line, peak_column + offset), (peak_line + offset, peak_column)):
+            if 0 <= line < lines and 0 <= column < columns:
+                rows[lines - 1 - line][3 * column:3 * column + 3] = [255, 255, 255]
     write_png(out, columns, lines, rows)
     print(f"{net}: {pins} pins, worst drop {highest * 1000:.2f} mV ({100 * highest / supply:.3f}% of "
-          f"{supply} V), map {columns} x {lines} pixels of {pixel_um} um in {out}")
+          f"{supply} V) at {peak_column * pixel_um:.1f}, {peak_line * pixel_um:.1f} um (marked), map {columns} x {lines} pixels of {pixel_um} um in {out}")
 
 
 if __name__ == "__main__":
