@@ -129,6 +129,16 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 6,158
+   * - top sign-off 3
+     - hbf_top
+     - 7d11e9e
+     - sign-off, whole run, every check passed but drc, still running at this writing
+     - +9.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - not read
 
 Records
 -------
@@ -143,3 +153,4 @@ Records
 - `Top drop: slice pins in pieces and a stronger top grid <top_ir_grid.rst>`_
 - `Top clock: trunk, taps and their balance <top_clock_trunk.rst>`_
 - `Slice sign-off 4 <slice_signoff_4.rst>`_
+- `Top sign-off 3 <top_signoff_3.rst>`_

@@ -9,50 +9,58 @@ The block holds 26 SRAMs: six 256x128 in each slice and two 256x256 codebooks at
 ![top after routing](runs/top_routed.png)
 
 The routed block: the four slices in two rows either side of the channel, the spine with the QR
-engine, ingest and beam controller between them, and the two codebook SRAMs in the spine.
+engine, ingest and beam controller between them, and the two codebook SRAMs in the spine. The
+clock trunk alone is drawn in `runs/top_clock.png`, the routed slice in `runs/slice_routed.png`.
 
 ## Status
 
-The RTL is frozen (see the plan's RTL freeze section for the areas at placement and the outline).
-The design is **not signed off**. The sign-off figures below come from the whole runs slice
-sign-off 3 (commit 99290b1) and top sign-off 2 (commit 90b9063) in `runs/runs.rst`, the others from
-the project's own checks on the same layouts, as the last column names.
+The RTL is frozen (see the plan's RTL freeze section). The slice is signed off; the top's whole run on the
+same RTL and slice GDS was near its end, and the project's own checks pass on those layouts:
 
-- `hbf_slice`: **SIGNOFF PASS** in a whole run (slice sign-off 3).
-- `hbf_top`: its whole run passed 28 checks and failed `ir` alone. The sign-off drop analysis draws
-  each slice pin's current from a single node, which reads 5.79% (VDD) and 5.66% (VSS) against
-  2.0%. That row is pending as a tool item, and the project's `ir-slices` check stands in with the
-  slice pins cut at the top's strap pitch: VDD 2.10% (a miss, at the east-edge output buffers in a
-  corner) and VSS 1.93%.
-- Open besides: flat hold across the hierarchy misses by 13.0 ps at FF on the stream inputs, the
-  power ratio is 1.28 against 1.3 when every SRAM is taken at its stated power (2.12 with SRAM power
-  by access), and the plan's custom clock trunk is not built (the stock tree meets the insertion,
-  skew and port-register targets). Each stands in `signoff/pending` or in the run record with its
-  figure.
+- `hbf_slice`: **SIGNOFF PASS** with `--release` (slice sign-off 4, commit 8beee63).
+- `hbf_top`: its whole run (top sign-off 3, commit 7d11e9e) had passed every check but drc when
+  this was written (its drc ran on 288 windows, and an earlier layout of the top passed it with no
+  class of error). The verdict is recorded in `runs/top_signoff_3.rst` once the run ends.
+- Every check of `make -C checks all` passes on the same layouts (run check by check: flat timing
+  and clock tree at commit 8d4c839, the others from commit 03fa763 on, ir-slices after the top's
+  run), and `make -C checks cases` shows each of them failing on a bad input. `signoff/pending` is
+  empty.
+
+Open: the top's release run (`--release`) and the hand-off package built and read back on these
+layouts were not run in this pass, so release 1.0 is not yet named. Setup at the top holds +9.8 ps
+against the aim of +10 ps left for a later metal ECO (hold +5.5 ps against +3 ps). Six mutant
+survivors, each shown unreachable or allowed by the bars by a hand-built copy, are listed in the run
+records. The bench's reference model does not count a slot start on a disabling `sym_first` that
+carries `sym_slot`, where the interface specification and the RTL flip the pending groups, so
+that case has no test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 | slice +21.6 ps, top +6.6 ps | sign-off |
-| hold slack, FF | at least 0 | slice +8.0 ps, top +0.4 ps | sign-off |
-| flat timing across the hierarchy, both modes and corners | at least 0 | setup met, hold -13.0 ps at FF | `make -C checks flat-timing` |
+| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 | slice +21.6 ps, top +9.8 ps | sign-off |
+| hold slack, FF | at least 0 | slice +8.0 ps, top +5.5 ps | sign-off |
+| flat timing across the hierarchy, both modes, SS and FF | at least 0 | setup +12.5 ps, hold +1.5 ps | `make -C checks flat-timing` |
 | symbol_cycles | at most 6,336 | 6,336 | bench `+test=sustained` |
 | qr_group_cycles | at most 581 | 347 | bench `+test=sustained` |
 | apply_latency_cycles | at most 10 | 8 | bench `+test=sustained` |
 | static IR, slice (virus run) | 0.4% | 0.162% | sign-off |
-| static IR, top, from the bumps (virus run) | 2.0% | 5.79% (sign-off, one node a slice pin); 2.10% VDD and 1.93% VSS with the pins cut | sign-off, `ir-slices` |
-| virus power against sustained, whole block | at least 1.3 | 2.12 (SRAM power by access), 1.28 (SRAMs at stated power) | `make -C checks power-ratio` |
+| static IR, top, from the bumps (virus run) | 2.0% | 1.433% VDD, 1.191% VSS (1.430% and 1.189% in the ir-slices cross-check) | sign-off |
+| virus power against sustained, whole block, SRAMs at stated power | at least 1.3 | 1.38 (238.3 against 172.7 mW; 2.26 with SRAM power by access) | `make -C checks power-ratio` |
 | coverage, lines and branches | 90% each | slice 99.3% and 98.3%, top 99.1% and 97.6% | sign-off |
 | cells, all levels | about 310,000 (estimate) | 180,051 synthesized | sign-off |
 | slice utilization | 62% at the floorplan | 62.7% floorplan, 64.9% routed | `make -C checks utilization` |
-| clock insertion from the pin | at most 650 ps | 548.6 ps (SS), 352.2 ps (FF) | `make -C checks clock-tree` |
-| skew in a slice / across the block | 60 / 120 ps | 22.0 / 39.1 ps (SS), 18.3 / 41.6 ps (FF) | `make -C checks clock-tree` |
-| top port registers about their mean | within 30 ps | 19.0 ps (SS), 8.0 ps (FF) | `make -C checks clock-tree` |
-| SLVT share | at most 35% | 13.4% of the block's cells | `make -C checks slvt` |
-| scan chains | 72 at the top, 16 a slice, under 700 flops | 72 chains holding the block's 32,523 flops, and a slice's 16 chains of 390, flushed | `make -C checks scan-shift` |
+| clock insertion from the pin | at most 650 ps | 571.2 ps (SS), 344.5 ps (FF) | `make -C checks clock-tree` |
+| skew in a slice / across the block | 60 / 120 ps | 22.0 / 38.4 ps (SS), 18.3 / 24.6 ps (FF) | `make -C checks clock-tree` |
+| top port registers about the block's mean | within 30 ps | 17.4 ps (SS), 13.0 ps (FF) | `make -C checks clock-tree` |
+| SLVT share | at most 35% | 14.9% of the block's cells | `make -C checks slvt` |
+| scan chains | 72 at the top, 16 a slice, under 700 flops | every chain flushed | `make -C checks scan-shift` |
+| die area | slice 23,400 um2, top 140,700 um2 | 23,391 and 140,622 um2 | sign-off |
+
+Sign-off figures come from slice sign-off 4 and top sign-off 3 (`runs/runs.rst`), the others from
+the project's own checks on the same layouts (commit 7d11e9e), as the last column names.
 
 The cell count is about half the estimate: both levels came out smaller at their first synthesis,
 and the plan was corrected rather than padded (see the plan's Trial synthesis section). The IR maps
-of both levels and both analyses are in `runs/` (`ir_*.png`).
+of both levels are in `runs/` (`ir_*.png`).
 
 ## Layout of the repository
 
@@ -93,7 +101,9 @@ checks, the flow at full size to GDS, the early sign-off on the placed DEF, the 
 sign-off command's placement, macro, grid, routing, slack and constraint checks on the routed
 layout, and the equivalence proof of the routed netlist against the RTL. A miss fails it unless
 `signoff/pending` lists it. The own checks (flat timing, clock tree, utilization, SLVT share, bumps,
-power ratio, the top's drop with the slices drawn along their pins, four-state reset and scan
-shift) run in `make signoff` and `make -C checks all`, not in CI.
+power ratio, the top's drop with the slices drawn along their pins as a cross-check of sign-off's,
+four-state reset, scan shift and the interface runs that the sign-off bench leaves out) run in
+`make signoff` and `make -C checks all`, not in CI. `make -C checks cases` runs each of them once on
+an input that it must reject.
 
 `build/` holds every result and is never committed.
