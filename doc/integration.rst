@@ -176,10 +176,10 @@ itself, taking the bumps as ideal sources. It is split between the levels, whose
 ==============================  ===============  ========================================================
 level                           limit            measured (virus run)
 ==============================  ===============  ========================================================
-top, bumps to the slices' pins  2.0% (12.6 mV)   5.79% VDD and 5.66% VSS in top sign-off 2, with each slice
-                                                 pin drawn at one node, and 2.10% VDD and 1.93% VSS in the
-                                                 project's ir-slices check on the same layout
-slice, M6 pins to the cells     0.4% (2.5 mV)    0.162% (1.02 mV) in slice sign-off 3
+top, bumps to the slices' pins  2.0% (12.6 mV)   1.433% (9.03 mV) VDD and 1.191% (7.50 mV) VSS in top
+                                                 sign-off 3, 1.430% and 1.189% in the project's ir-slices
+                                                 check on the same layout and power
+slice, M6 pins to the cells     0.4% (2.5 mV)    0.162% (1.02 mV) in slice sign-off 4
 ==============================  ===============  ========================================================
 
 The slice draws its current all along its M6 supply pins, which its own M5 straps tap every 2.7 um.
@@ -200,12 +200,12 @@ SRAMs account for 68 mW of the block (24 x 2.5 and 2 x 4.0), and the six of a sl
 ==================  =============================================================  ======================
 workload            figure                                                         run
 ==================  =============================================================  ======================
-virus, block        269.3 mW at SS, of which 232.7 mW in the four slices, or       top sign-off 2
-                    about 427 mA per rail
-virus, one slice    58.2 mW                                                        slice sign-off 3
-sustained           the virus draws 1.28 times its power with every SRAM at its    power-ratio check on
-                    stated power in both runs, and 2.12 times with SRAM power by   top sign-off 2's layout
-                    access. The record holds the ratio only.
+virus, block        238.3 mW at SS in the project's power check (170.3 mW of cells     power-ratio check on
+                    and 68.0 mW of SRAMs)                                          the final layouts
+virus, one slice    59.8 mW                                                        slice sign-off 4
+sustained           172.7 mW (104.7 mW of cells), so the virus draws 1.38 times    power-ratio check on
+                    its power with every SRAM at its stated power in both runs,    the final layouts
+                    and 2.26 times with SRAM power by access
 ==================  =============================================================  ======================
 
 The virus is the specification's 20,000-cycle run (``+test=virus``) on the final netlist, and the
@@ -276,15 +276,9 @@ IR maps is the specification's estimate of 2.5 mW and 4.0 mW a macro. Both are e
 Open items
 ----------
 
-- The top's drop at sign-off fails at 5.79% (VDD) and 5.66% (VSS), because the analysis draws each
-  slice pin's current at one node (top sign-off 2). With the pins drawn along their length the
-  ir-slices check reads 2.10% on VDD, at the output buffers in the south-east corner, 50 um from the
-  nearest VDD bump, and 1.93% on VSS. Both are to be run again with the slice's pins cut as above
-  and with more M7 to M9 straps along the east edge.
-- Flat timing of the routed block misses hold by 13.0 ps at FF in both modes, on the stream inputs
-  into the ingest registers behind their clock gate, which the top's own sign-off does not see.
-- The virus draws 1.28 times the sustained power with every SRAM at its stated power, against the
-  1.3 that the specification asks.
-- The plan's clock trunk with taps after the split is not built. The tree as built meets the
-  insertion, skew and port-register limits above.
+- The top's ``--release`` run and the hand-off package built and read back on the final layouts
+  are still to run. The read-back was shown on an earlier layout of the top, where it matched
+  sign-off's slack within 0.01 ps in both modes at SS and FF.
+- The top holds +9.8 ps of setup against an aim of +10 ps left for a metal ECO, set by the ingest
+  clock gate's enable from ``chs_tvalid``.
 - SRAM timing and power are estimates, as above.
