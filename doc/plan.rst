@@ -309,9 +309,9 @@ so this is 3 / 1.25 = 2.4% at virus power. We divide it between the levels, whos
 =================================  ============  =============================================
 part                               estimate      virus run
 =================================  ============  =============================================
-one slice, SRAMs at 2.5 mW         75 mW         58.2 mW (slice sign-off 3)
-top, codebooks at 4.0 mW           35 mW         36.6 mW (top sign-off 2, less its slices)
-block                              335 mW        269.3 mW (top sign-off 2)
+one slice, SRAMs at 2.5 mW         75 mW         59.8 mW (slice sign-off 4)
+top, codebooks at 4.0 mW           35 mW         42.5 mW (top sign-off 3, less its slices)
+block                              335 mW        281.7 mW (top sign-off 3)
 =================================  ============  =============================================
 
 In top sign-off 2 the drop analysis read 5.79% (VDD) and 5.66% (VSS), because it draws the current
@@ -328,7 +328,8 @@ made ideal showed most of it along the M9 straps from the bump rows to the corne
 rest in the top's M5 straps beside the east edge (run record Top drop: slice pins in pieces and a
 stronger top grid). The M9 straps therefore went from two of 1.6 um to three of 1.8 um a rail under
 each landing, and the top's M5 straps to the slice's width and pitch, with the bump map unchanged.
-The figures of the final layout are in the run table (top sign-off 3).
+In top sign-off 3 the drop is 1.433% (VDD, at the east edge's southern corner) and 1.191% (VSS),
+inside the 1.8% that leaves room for an ECO.
 
 The virus average power must be at least 1.3 times that of the sustained run, for the whole block on
 the same workload.

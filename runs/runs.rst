@@ -132,13 +132,13 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
    * - top sign-off 3
      - hbf_top
      - 7d11e9e
-     - sign-off, whole run, every check passed but drc, still running at this writing
+     - sign-off, whole run, SIGNOFF PASS
      - +9.8
      - 0
      - +5.5
      - 0
      - 0
-     - not read
+     - 7,008
 
 Records
 -------

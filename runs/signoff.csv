@@ -17,15 +17,15 @@ hbf_slice,wire_length_um,447047
 hbf_top,bench_apply_latency_cycles,8
 hbf_top,bench_qr_group_cycles,347
 hbf_top,bench_symbol_cycles,6336
-hbf_top,cell_area_um2,6893.1
+hbf_top,cell_area_um2,7007.56
 hbf_top,core_area_um2,140238
 hbf_top,die_area_um2,140622
 hbf_top,excepted_endpoints,72
 hbf_top,exceptions,2
-hbf_top,hold_slack_ns,0.000412
+hbf_top,hold_slack_ns,0.005497
 hbf_top,period_ns,0.8138
-hbf_top,power_mw,269.329
-hbf_top,setup_slack_ns,0.006635
+hbf_top,power_mw,281.719
+hbf_top,setup_slack_ns,0.009752
 hbf_top,synth_cells,33792
 hbf_top,timed_endpoints,41330
-hbf_top,wire_length_um,516114
+hbf_top,wire_length_um,515917

@@ -14,13 +14,12 @@ clock trunk alone is drawn in `runs/top_clock.png`, the routed slice in `runs/sl
 
 ## Status
 
-The RTL is frozen (see the plan's RTL freeze section). The slice is signed off; the top's whole run on the
-same RTL and slice GDS was near its end, and the project's own checks pass on those layouts:
+The RTL is frozen (see the plan's RTL freeze section). Both levels are signed off on the same RTL
+and GDS, and the project's own checks pass on those layouts:
 
 - `hbf_slice`: **SIGNOFF PASS** with `--release` (slice sign-off 4, commit 8beee63).
-- `hbf_top`: its whole run (top sign-off 3, commit 7d11e9e) had passed every check but drc when
-  this was written (its drc ran on 288 windows, and an earlier layout of the top passed it with no
-  class of error). The verdict is recorded in `runs/top_signoff_3.rst` once the run ends.
+- `hbf_top`: **SIGNOFF PASS** in a whole run (top sign-off 3, commit 7d11e9e), whose levels check
+  found the slice's passing run.
 - Every check of `make -C checks all` passes on the same layouts (run check by check: flat timing
   and clock tree at commit 8d4c839, the others from commit 03fa763 on, ir-slices after the top's
   run), and `make -C checks cases` shows each of them failing on a bad input. `signoff/pending` is
