@@ -60,12 +60,16 @@ handoff-check:
 # SIGN-OFF
 # Every level from an empty build folder to GDS and its views, the whole sign-off run of each level,
 # slice first, the project's own checks and the hand-off with its read-back. The hand-off is built
-# even when an own check fails, since it reports that check's figures too.
+# even when an own check fails, since it reports that check's figures too. The runs are the release
+# runs by default (nothing may be open); SIGNOFF_FLAGS= runs them plainly, and SIGNOFF_JOBS pins
+# the number of the command's parallel jobs.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?= --release
 signoff:
 	$(MAKE) clean
 	$(MAKE) slice top
-	signoff run signoff/hbf_slice.toml
-	signoff run signoff/hbf_top.toml
+	signoff run signoff/hbf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/hbf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	status=0; $(MAKE) -C checks all || status=1; $(MAKE) handoff handoff-check; exit $$status
 
 tools-check:

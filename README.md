@@ -90,8 +90,8 @@ with their versions and the steps they run.
 make test          # what CI runs (.ci/run calls it)
 make handoff       # views, activity, IR maps and timing of both levels, with a manifest, in build/handoff
 make handoff-check # every hand-off view read back in a clean session, and once damaged
-make signoff       # an empty build folder to the views, the whole sign-off of both levels, the own checks
-                   # and the hand-off
+make signoff       # an empty build folder to the views, the whole release sign-off run of each level
+                   # (--release, 10 jobs), the own checks and the hand-off
 make -C checks all # the project's own checks on the built layouts
 ```
 
