@@ -226,9 +226,10 @@ power-ratio: $(POWER)/sustained.power $(POWER)/virus.power
 
 # REQUESTS THAT MEET
 # Bench runs for outcomes of the interface specification that the sign-off bench, held to twelve
-# runs, leaves out: a second packet for a group that overtakes the QR engine's work on it, and a
-# group 0 load written after the group's prefetch for the next slot.
-INTERFACE_TESTS := overtake prefetch
+# runs, leaves out: a second packet for a group that overtakes the QR engine's work on it, a group 0
+# load written after the group's prefetch for the next slot, and a slot started by the sym_first that
+# disables its slice.
+INTERFACE_TESTS := overtake prefetch disable_slot
 
 .PHONY: interface
 interface: $(POWER)/rtl.f

@@ -403,8 +403,10 @@ the testbench, named by its plusarg (``+test=flip``).
      - ``config`` disables slices and enables them again at chosen cycle offsets of an RE.
    * - An honoured ``sym_first`` that loads an enable of 0 and carries ``sym_slot``
      - The slot starts, so every pending group flips, and the RE is discarded.
-     - No test. The bench keeps ``sym_slot`` off every disabling RE, since its model does not count
-       that slot start.
+     - ``disable_slot`` disables two slices with ``sym_slot`` and one without while four groups are
+       pending, and keeps the fourth slice enabled. After the enable, the first two must use the new
+       precoders before any further slot start, and a load sent while they were disabled must wait
+       for the next one. The other two slices keep the old precoders until that slot start.
    * - A ``sym_first`` with ``sym_slot`` away from RE 0
      - Both are ignored. No setting loads and no group flips.
      - ``config`` sends stray ``sym_first`` with ``sym_slot`` in mid-symbol and inside group 0, with

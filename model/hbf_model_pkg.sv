@@ -529,7 +529,13 @@ package hbf_model_pkg;
         result.symbol_start = 1;
       end
 
+      // A disabling sym_first still starts its slot, though its RE is discarded.
       if (honoured) begin
+        if (slot) begin
+          serial++;
+          slot_start = t;
+          slot_starts.push_back(t);
+        end
         if (!honour(regs, t)) begin
           state = DISABLED;
           disabled_at = t;
@@ -540,11 +546,6 @@ package hbf_model_pkg;
         count = 0;
         result.first = 1;
         result.symbol_start = 1;
-        if (slot) begin
-          serial++;
-          slot_start = t;
-          slot_starts.push_back(t);
-        end
       end
 
       result.processed = 1;

@@ -1136,7 +1136,7 @@ module hbf_tb;
 
     // Symbols 0 to 5. Slices 0 and 2 see a stray sym_first with sym_slot in symbol 1 and are disabled
     // for symbol 3. Slices 1 and 3 see stray ones inside group 0, on RE 1 of symbol 0 and RE 47 of
-    // symbol 1, are disabled for symbol 2 and run symbol 4 unmarked. No disabling RE carries sym_slot.
+    // symbol 1, are disabled for symbol 2 and run symbol 4 unmarked. No disabling RE here carries sym_slot.
     delay = '{0, 3, 8, 13};
     for (int k = 0; k < SLICES; k++) begin
       for (int n = 0; n < 6; n++) begin
@@ -1205,6 +1205,130 @@ module hbf_tb;
     wait_until(slot_time(0, 2) + 32 * GROUP_CYCLES);
     wait_until(slot_time(1, 3) + 5 * GROUP_CYCLES);
     finish_test();
+  endtask
+
+  // TEST: DISABLE SLOT
+  // Slices 0 and 1 are disabled by a sym_first with sym_slot, slice 2 by one without, while groups 0,
+  // 21, 40 and 65 are pending. Slice 3 stays enabled and sees no slot start then. After the enable the
+  // slices run one symbol without sym_slot and then start a slot. Groups 0 and 40 are loaded again
+  // while the slices are disabled, and that load must wait for the slot start after the enable.
+  task automatic test_disable_slot();
+    localparam int TEST_GROUPS = 4;
+    localparam int SYMBOLS = 5;
+    localparam int DISABLED_SYMBOL = 2;
+    int test_groups [TEST_GROUPS];
+    bit second_load [TEST_GROUPS];
+    word_t words [SLICES][TEST_GROUPS][3];
+    bit slot_at_disable [SLICES];
+    int slots_before [SLICES];
+    symbol_plan_t s;
+    longint symbol_one;
+    longint symbol_two;
+    longint at;
+    hbf_group_model group;
+    int serials;
+    int expected;
+    int found;
+
+    max_cycles = longint'(SYMBOLS + 3) * SYMBOL_CYCLES + 20000;
+    test_groups = '{0, 21, 40, GROUPS - 1};
+    second_load = '{1, 0, 1, 0};
+    slot_at_disable = '{1, 1, 0, 0};
+    bring_up(4'hf, {4{4'd7}});
+    for (int k = 0; k < SLICES; k++) begin
+      for (int d = 0; d < TEST_GROUPS; d++) begin
+        for (int n = 0; n < 3; n++) words[k][d][n] = random_word(rng, 2048);
+        void'(send(load_packet(k, test_groups[d], words[k][d][0])));
+      end
+    end
+    drain_stream();
+    step(LOAD_DELAY);
+
+    // Slot starts on symbols 0 and 4, and on symbol 2 of slices 0 and 1.
+    for (int k = 0; k < SLICES; k++) begin
+      for (int n = 0; n < SYMBOLS; n++) begin
+        s.res = RES_PER_SYMBOL;
+        s.first = 1;
+        s.slot = n == 0 || n == SYMBOLS - 1 || (n == DISABLED_SYMBOL && slot_at_disable[k]);
+        s.stray_first = -1;
+        s.stray_slot = 0;
+        s.data = DATA_RANDOM;
+        s.gap = 0;
+        s.idle = 0;
+        plan[k].push_back(s);
+      end
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, 1);
+    end
+    symbol_one = slot_time(0, 1);
+    for (int k = 1; k < SLICES; k++) begin
+      if (slot_time(k, 1) > symbol_one) symbol_one = slot_time(k, 1);
+    end
+    symbol_one += SYMBOL_CYCLES;
+    symbol_two = symbol_one + SYMBOL_CYCLES;
+
+    // PENDING LOADS AND THE DISABLE
+    for (int k = 0; k < SLICES; k++) begin
+      for (int d = 0; d < TEST_GROUPS; d++) begin
+        void'(send(load_packet(k, test_groups[d], words[k][d][1]), symbol_one + 500));
+      end
+    end
+    at = symbol_one + 3000;
+    void'(send(register_packet(REG_ENABLE, 32'h8), at, at));
+    wait_until(symbol_two + 100);
+    for (int k = 0; k < SLICES; k++) begin
+      slots_before[k] = model.slices[k].slot_starts.size();
+      if ((model.slices[k].state == hbf_slice_model::DISABLED) != (k < 3)) begin
+        fail($sformatf("bench: slice %0d in the wrong state after the disable", k));
+      end
+    end
+
+    // SECOND LOADS AND THE ENABLE
+    for (int k = 0; k < SLICES; k++) begin
+      for (int d = 0; d < TEST_GROUPS; d++) begin
+        if (second_load[d]) void'(send(load_packet(k, test_groups[d], words[k][d][2]), symbol_two + 200));
+      end
+    end
+    at = symbol_two + 1000;
+    void'(send(register_packet(REG_ENABLE, 32'hf), at, at));
+    for (int k = 0; k < 3; k++) begin
+      while (!model.slices[k].running() && cycle < symbol_two + 2 * SYMBOL_CYCLES) step();
+      if (!model.slices[k].running()) fail($sformatf("slice %0d did not resume after the enable", k));
+      $display("disable_slot: slice %0d disabled in cycle %0d %s sym_slot, resumed in cycle %0d", k,
+               model.slices[k].disabled_at, slot_at_disable[k] ? "with" : "without", symbol_begin[k]);
+      if (model.slices[k].slot_starts.size() != slots_before[k]) fail($sformatf("slice %0d started a slot on resuming", k));
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      wait_slot(k, slots_before[k] + 1);
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      while (source_active[k] || plan[k].size() > 0) step();
+    end
+    finish_test();
+
+    // Precoder of each group in each slot: the first word in slot 1, the second from the disabling
+    // slot start on, and the third from the slot start after the enable where there is one.
+    for (int k = 0; k < SLICES; k++) begin
+      serials = model.slices[k].slot_starts.size();
+      if (serials != (slot_at_disable[k] ? 3 : 2)) fail($sformatf("slice %0d started %0d slots", k, serials));
+      for (int d = 0; d < TEST_GROUPS; d++) begin
+        group = model.groups[k][test_groups[d]];
+        for (int n = 1; n <= serials; n++) begin
+          expected = n == 1 ? 0 : (n == serials && second_load[d] ? 2 : 1);
+          found = 0;
+          foreach (group.seen_serial[m]) begin
+            if (group.seen_serial[m] != n) continue;
+            found = 1;
+            if (group.words[group.seen_low[m]] != words[k][d][expected] ||
+                group.words[group.seen_high[m]] != words[k][d][expected]) begin
+              fail($sformatf("slice %0d group %0d slot %0d not on load %0d", k, test_groups[d], n, expected));
+            end
+          end
+          if (!found) fail($sformatf("slice %0d group %0d not seen in slot %0d", k, test_groups[d], n));
+        end
+      end
+    end
   endtask
 
   // TEST: BEAM
@@ -1942,6 +2066,7 @@ module hbf_tb;
       "reset":     test_reset();
       "flip":      test_flip();
       "config":    test_config();
+      "disable_slot": test_disable_slot();
       "beam":      test_beam();
       "qr":        test_qr();
       "backlog":   test_backlog();
