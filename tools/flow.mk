@@ -102,6 +102,8 @@ clean_floorplan clean_place clean_cts clean_route clean_finish:
 # placed.def is for the early sign-off check, the LEF abstract for the floorplan of the level above
 # (a level without one leaves PLACED_LEF empty). The picture script reads the LEFs of IMAGE_LEFS.
 PLACED_LEF ?= $(VIEWS)/$(LEVEL)_placed.lef
+SUPPLY_PIN_PIECE ?=
+ABSTRACT = HBF_SUPPLY_PIN_PIECE=$(SUPPLY_PIN_PIECE) $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/abstract_views.tcl
 IMAGE_SCRIPT ?= flow/scripts/slice_image.tcl
 IMAGE_LEFS ?=
 
@@ -109,7 +111,7 @@ IMAGE_LEFS ?=
 placed: place
 	mkdir -p $(VIEWS)
 	cd $(HBF_ROOT) && HBF_ODB=$(RESULTS)/3_place.odb HBF_DEF=$(VIEWS)/placed.def HBF_LEF=$(PLACED_LEF) \
-	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/abstract_views.tcl > $(VIEWS)/views.log 2>&1
+	  $(ABSTRACT) > $(VIEWS)/views.log 2>&1
 	cd $(HBF_ROOT) && QT_QPA_PLATFORM=offscreen HBF_DEF=$(VIEWS)/placed.def HBF_IMAGE=$(VIEWS)/placed.png \
 	  HBF_LEFS="$(IMAGE_LEFS)" $(PICTURE_EXE) -exit -no_splash $(IMAGE_SCRIPT) > $(VIEWS)/image.log 2>&1
 
@@ -129,10 +131,11 @@ VIEW_FILES := $(VIEWS)/$(LEVEL).lef $(foreach entry,$(VIEW_CORNERS),$(VIEWS)/$(L
 views: finish
 	$(MAKE) --no-print-directory $(VIEW_FILES)
 
-$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.odb
+$(VIEWS)/$(LEVEL).lef: $(RESULTS)/6_final.odb $(HBF_ROOT)/flow/scripts/abstract_views.tcl $(HBF_ROOT)/flow/$(LEVEL)/Makefile
 	mkdir -p $(VIEWS)
-	cd $(HBF_ROOT) && HBF_ODB=$< HBF_LEF=$@ \
-	  $(OPENROAD_EXE) -exit -threads $(THREADS) flow/scripts/abstract_views.tcl > $(VIEWS)/abstract.log 2>&1
+	cd $(HBF_ROOT) && HBF_ODB=$< HBF_LEF=$@ $(ABSTRACT) > $(VIEWS)/abstract.log 2>&1
+	grep -q 'Supply pins described as' $(VIEWS)/abstract.log || [ -z "$(SUPPLY_PIN_PIECE)" ] \
+	  || { rm -f $@; echo "FAIL $@: the supply pins were not cut into pieces of $(SUPPLY_PIN_PIECE) um"; exit 1; }
 
 $(VIEWS)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SDC) \
   $(foreach entry,$(VIEW_CORNERS),$(subst CORNER,$(firstword $(subst :, ,$(entry))),$(VIEW_MACRO_LIBS)))
