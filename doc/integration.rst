@@ -187,8 +187,11 @@ A drop analysis of the block must therefore draw each pin's current where the to
 on it, not at one node of the whole pin. The slice's abstract describes its M6 supply pins as
 abutting shapes no longer than the top's M7 strap pitch of 10.8 um, over exactly the same metal, so
 that an analysis that draws each pin shape's current at one node reads the slices faithfully. The
-ir-slices check cuts the pins in the same way. Drop in the package and on the chip side of the bumps
-is not included.
+ir-slices check cuts the pins in the same way. The handed-off ``hbf_slice.lef`` holds 800 such
+supply pin shapes. A slice abstract with each M6 stripe as one shape, as a build without the cut
+writes it, read 5.21% of VDD drop at the top on the same layout (see the record Release 1.0), so an
+integrator who writes the abstract again must cut it the same way. Drop in the package and on the
+chip side of the bumps is not included.
 
 Power
 -----
@@ -273,12 +276,17 @@ the top). Their Liberty views are typical only (0.7 V, 25 C) and carry no power.
 the SS and FF views is therefore timed from the typical view with a derate, and the SRAM power in the
 IR maps is the specification's estimate of 2.5 mW and 4.0 mW a macro. Both are estimates.
 
+Release
+-------
+
+Release 1.0 (commit 4ec5663) was built, signed off with ``--release`` at both levels and handed off
+by ``make signoff`` from a clean clone (record Release 1.0). In the same command the package was
+read back: every layout, timing and manifest line passed, the slack of both levels in both modes at
+SS and FF equalled sign-off's to 0.01 ps, and each damaged copy failed.
+
 Open items
 ----------
 
-- The top's ``--release`` run and the hand-off package built and read back on the final layouts
-  are still to run. The read-back was shown on an earlier layout of the top, where it matched
-  sign-off's slack within 0.01 ps in both modes at SS and FF.
 - The top holds +9.8 ps of setup against an aim of +10 ps left for a metal ECO, set by the ingest
   clock gate's enable from ``chs_tvalid``.
 - SRAM timing and power are estimates, as above.

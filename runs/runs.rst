@@ -139,6 +139,36 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 7,008
+   * - release attempt 1, top
+     - hbf_top
+     - f5c6f89
+     - sign-off --release from a clean clone, stopped after ir failed (5.21% VDD, 5.36% VSS: slice supply pins whole)
+     - +9.8
+     - 0
+     - +5.5
+     - 0
+     - not run
+     - 7,008
+   * - release 1.0, slice
+     - hbf_slice
+     - 4ec5663
+     - sign-off --release from a clean clone, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,158
+   * - release 1.0, top
+     - hbf_top
+     - 4ec5663
+     - sign-off --release from a clean clone, SIGNOFF PASS
+     - +9.8
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 7,008
 
 Records
 -------
@@ -154,3 +184,4 @@ Records
 - `Top clock: trunk, taps and their balance <top_clock_trunk.rst>`_
 - `Slice sign-off 4 <slice_signoff_4.rst>`_
 - `Top sign-off 3 <top_signoff_3.rst>`_
+- `Release 1.0: the whole sign-off from a clean clone <release_1.rst>`_

@@ -14,24 +14,36 @@ clock trunk alone is drawn in `runs/top_clock.png`, the routed slice in `runs/sl
 
 ## Status
 
-The RTL is frozen (see the plan's RTL freeze section). Both levels are signed off on the same RTL
-and GDS, and the project's own checks pass on those layouts:
+**Release 1.0 is commit 4ec5663.** `make signoff` in a clean clone of that commit, from an empty
+build folder, rebuilt both levels and signed both off with `--release` (record Release 1.0 in
+`runs/`):
 
-- `hbf_slice`: **SIGNOFF PASS** with `--release` (slice sign-off 4, commit 8beee63).
-- `hbf_top`: **SIGNOFF PASS** in a whole run (top sign-off 3, commit 7d11e9e), whose levels check
-  found the slice's passing run.
-- Every check of `make -C checks all` passes on the same layouts (run check by check: flat timing
-  and clock tree at commit 8d4c839, the others from commit 03fa763 on, ir-slices after the top's
-  run), and `make -C checks cases` shows each of them failing on a bad input. `signoff/pending` is
-  empty.
+- `hbf_slice`: **SIGNOFF PASS** with `--release` (29 checks passed).
+- `hbf_top`: **SIGNOFF PASS** with `--release` (30 checks passed), whose levels check found the
+  slice's passing run of the same command.
+- `make -C checks all`, in the same command, passed every own check on those layouts in one run:
+  flat timing, clock tree, utilization, SLVT share, bumps, power ratio, ir-slices, four-state, scan
+  shift and the interface runs (`overtake`, `prefetch` and `disable_slot`, the last added in commit
+  c68e7f8 with the reference model's count of a slot started by a disabling `sym_first`).
+  `make -C checks cases`, run afterwards on the same build, showed each of them failing on a bad
+  input (ten cases, each `ok`).
+- `make handoff handoff-check`, also in the same command, built the hand-off package (58 files in
+  its manifest) on those layouts and read it back in clean sessions: all 38 read-back lines passed,
+  with the worst setup and hold slack of both levels in both modes at SS and FF equal to the sign-off
+  runs' to 0.01 ps, and the four damaged copies (clock period cut, a net left out of the SPEF, no
+  sign-off report, a pin renamed in the LEF) each failed as they should. The whole command took
+  3 h 14 min on 15 cores and ended with exit status 0.
 
-Open: the top's release run (`--release`) and the hand-off package built and read back on these
-layouts were not run in this pass, so release 1.0 is not yet named. Setup at the top holds +9.8 ps
-against the aim of +10 ps left for a later metal ECO (hold +5.5 ps against +3 ps). Six mutant
-survivors, each shown unreachable or allowed by the bars by a hand-built copy, are listed in the run
-records. The bench's reference model does not count a slot start on a disabling `sym_first` that
-carries `sym_slot`, where the interface specification and the RTL flip the pending groups, so
-that case has no test.
+The RTL is frozen (see the plan's RTL freeze section); `signoff/pending` is empty. The figures below
+are those of the release runs, which equal slice sign-off 4 and top sign-off 3 to the last digit.
+
+Open: setup at the top holds +9.8 ps against the aim of +10 ps left for a later metal ECO (hold
++5.5 ps against +3 ps); the limiting path is `chs_tvalid` into the ingest clock gate's enable. Six
+mutant survivors, each shown unreachable or allowed by the bars by a hand-built copy, are listed in
+the run records. SRAM timing and power rest on the kit's typical-only SRAM views and the
+specification's per-macro estimates. The first clean-clone attempt (commit f5c6f89) found that the
+slice abstract's supply pins had been built whole since commit 71fbf8e, unseen by the working build;
+commit 4ec5663 fixed the build and makes it fail when the pins are not cut (see the release record).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -54,8 +66,9 @@ that case has no test.
 | scan chains | 72 at the top, 16 a slice, under 700 flops | every chain flushed | `make -C checks scan-shift` |
 | die area | slice 23,400 um2, top 140,700 um2 | 23,391 and 140,622 um2 | sign-off |
 
-Sign-off figures come from slice sign-off 4 and top sign-off 3 (`runs/runs.rst`), the others from
-the project's own checks on the same layouts (commit 7d11e9e), as the last column names.
+Sign-off figures come from the release runs (record Release 1.0, commit 4ec5663; the same as slice
+sign-off 4 and top sign-off 3 in `runs/runs.rst`), the others from the project's own checks in the
+same `make signoff` run, as the last column names.
 
 The cell count is about half the estimate: both levels came out smaller at their first synthesis,
 and the plan was corrected rather than padded (see the plan's Trial synthesis section). The IR maps
