@@ -87,8 +87,22 @@ floorplan place cts route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
 # The flow merges the GDS again on every call, which dates a new file, so the merge runs only when
 # the final DEF is newer than the GDS.
+# The finish stage also reads the level's own files of FINISH_INPUTS (its hook and ECO list), which
+# the flow does not date. Their digest is kept beside the results, and a digest that differs, or none,
+# removes the stage's log, so that the stage runs again on the routed database.
+FINISH_INPUTS ?=
+FINISH_DIGEST := $(RESULTS)/finish.inputs
+LOGS := $(BUILD)/logs/asap7/$(LEVEL)/$(FLOW_VARIANT)
+
 finish: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+ifneq ($(strip $(FINISH_INPUTS)),)
+	cd $(HBF_ROOT) && sha256sum $(FINISH_INPUTS) > $(FINISH_DIGEST).new
+	cmp -s $(FINISH_DIGEST).new $(FINISH_DIGEST) || rm -f $(LOGS)/6_report.log $(RESULTS)/6_final.odb
+endif
 	$(ORFS) $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+ifneq ($(strip $(FINISH_INPUTS)),)
+	mv $(FINISH_DIGEST).new $(FINISH_DIGEST)
+endif
 	test $(RESULTS)/6_final.gds -nt $(RESULTS)/6_final.def || { $(ORFS) gds; }
 ifneq ($(strip $(FINISH_TARGETS)),)
 	$(MAKE) --no-print-directory $(FINISH_TARGETS)
