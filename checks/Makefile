@@ -130,6 +130,8 @@ bumps:
 # get copies under their own names.
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS := $(ROOT)/sim/fakeram_256x128.sv $(ROOT)/sim/fakeram7_256x256.sv
+# The routed top holds clock gates of two threshold flavours (the ECO of its finish stage).
+CLOCK_GATE_MODELS := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/ICGx1_ASAP7_75t_L.sv
 
 $(BUILD)/cells/kit.f:
 	mkdir -p $(BUILD)/cells
@@ -176,9 +178,9 @@ $(POWER)/rtl.f: $(addprefix $(ROOT)/,$(TOP_RTL) $(BENCH))
 	printf '%s\n' $(addprefix $(ROOT)/,$(TOP_RTL)) $(SRAM_MODELS) $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
 	  $(addprefix $(ROOT)/,$(BENCH)) > $@
 
-$(POWER)/gate.f: $(BUILD)/cells/liberty.v $(TOP_NETLIST) $(SLICE)/6_final.v $(addprefix $(ROOT)/,$(BENCH)) $(ROOT)/checks/power_tb.sv
+$(POWER)/gate.f: $(BUILD)/cells/liberty.v $(CLOCK_GATE_MODELS) $(TOP_NETLIST) $(SLICE)/6_final.v $(addprefix $(ROOT)/,$(BENCH)) $(ROOT)/checks/power_tb.sv
 	mkdir -p $(POWER)
-	printf '%s\n' $(ROOT)/rtl/hbf_pkg.sv $< $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) $(TOP_NETLIST) \
+	printf '%s\n' $(ROOT)/rtl/hbf_pkg.sv $< $(CLOCK_GATE_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) \
 	  $(SLICE)/6_final.v $(addprefix $(ROOT)/,$(BENCH)) $(ROOT)/checks/power_tb.sv > $@.new
 	$(call replace_if_changed,$@)
 

@@ -60,7 +60,7 @@ export HBF_SCAN_PORT_EDGE = south
 
 # POWER GRID
 export PDN_TCL = $(HBF_FLOW)/hbf_top/pdn.tcl
-export PRE_FINAL_REPORT_TCL = $(HBF_FLOW)/hbf_top/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(HBF_FLOW)/hbf_top/finish.tcl
 
 # PLACEMENT
 # At a density of 0.60 global routing left overflowed edges in the spine's logic, 3 in one run and
@@ -112,6 +112,16 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HBF_FLOW)/hbf_top/fastroute.tcl
+
+# ECO ON THE ROUTED DATABASE
+# The finish stage swaps the masters listed here before it writes the final views
+# (flow/scripts/top_eco.tcl). The ingest gate's enable, from chs_tvalid, held the top's worst setup
+# slack at SS, +9.75 ps in top sign-off 3 and release 1.0, with 61.7 ps of the RVT gate's setup time
+# and its branch kept 12 ps late for it. The LVT gate of the same layout has a shorter setup time and
+# a faster gated clock: timed on the release's hand-off views, the gate's slack rose to +23.8 ps at SS
+# and that branch came 12.8 ps earlier at SS (4.7 ps at FF), nearer the block's mean, and hold into the
+# ingest registers rose at both corners. No path from the ingest registers lost hold below +16 ps.
+export HBF_ECO_SWAPS = u_ingest.u_gate.u_icg ICGx1_ASAP7_75t_L
 
 # FINISH
 # The slices' own layout goes into the GDS. The codebook SRAMs have no layout in the kit and stay
