@@ -169,6 +169,16 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 7,008
+   * - top ECO, ingest gate in LVT
+     - hbf_top
+     - b596852
+     - sign-off --only of 14 checks (equiv, slack, corners, clocks, gatesim, lvs, power, ir and more), all pass
+     - +25.3
+     - 0
+     - +6.4
+     - 0
+     - not run
+     - 7,008
 
 Records
 -------
@@ -185,3 +195,4 @@ Records
 - `Slice sign-off 4 <slice_signoff_4.rst>`_
 - `Top sign-off 3 <top_signoff_3.rst>`_
 - `Release 1.0: the whole sign-off from a clean clone <release_1.rst>`_
+- `Top ECO: the ingest clock gate in LVT <top_eco.rst>`_

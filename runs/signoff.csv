@@ -22,10 +22,10 @@ hbf_top,core_area_um2,140238
 hbf_top,die_area_um2,140622
 hbf_top,excepted_endpoints,72
 hbf_top,exceptions,2
-hbf_top,hold_slack_ns,0.005497
+hbf_top,hold_slack_ns,0.006378
 hbf_top,period_ns,0.8138
 hbf_top,power_mw,281.719
-hbf_top,setup_slack_ns,0.009752
+hbf_top,setup_slack_ns,0.02531
 hbf_top,synth_cells,33792
 hbf_top,timed_endpoints,41330
 hbf_top,wire_length_um,515917
