@@ -361,7 +361,10 @@ port, the slices, the spine, the channels and the ring by query:
   corners. The chains therefore mix LVT, RVT and SLVT buffers, whose delays scale apart.
 - The ingest clock gate's enable comes from ``chs_tvalid``, and about 170 ps of gated tree stand
   between the gate and its registers. That branch aims 12 ps late at SS and 5 ps early at FF, which
-  keeps the gate's setup and the payload inputs' hold both met.
+  keeps the gate's setup and the payload inputs' hold both met. The top's ECO stage then gives the
+  routed gate its LVT flavour (same layout, see the record Top ECO), whose shorter setup time and
+  faster gated clock lift the gate's setup slack from +9.75 to +25.3 ps and bring the branch 12.8 ps
+  earlier at SS and 4.7 ps earlier at FF, nearer the block's mean.
 - The codebook SRAMs' clock pins are taken off the clock for the tree, since the tree builder put
   them on one macro tree with the slices. Each then gets its own copy of the leaf buffer of the
   nearest ungated register.
@@ -371,19 +374,19 @@ port, the slices, the spine, the channels and the ring by query:
 With the stock tree (top sign-off 2) the top's registers met the insertion and skew limits, but the
 ingest registers behind their gate were clocked 63 ps after the flat block's mean at FF, and flat
 hold of the stream inputs missed by 13.0 ps. The cause was the mix of threshold voltages above. The
-figures below come from the project's clock-tree check on the flat routed database of the layout
-that top sign-off 3 judged, since sign-off counts one level's registers only.
+figures below come from the project's clock-tree and flat-timing checks on the flat routed database
+of release 1.1 (commit b596852, with the ECO), since sign-off counts one level's registers only.
 
-===============================================  =============  ============  ============
-figure                                           limit or plan  SS            FF
-===============================================  =============  ============  ============
-insertion, pin to any register                   650 ps         571.2 ps      344.5 ps
-slice latency (slice Liberty)                    300 ps         275 ps        153 ps
-skew within a slice                              60 ps          22.0 ps       18.3 ps
-skew across the block                            120 ps         38.4 ps       24.6 ps
-top port registers about the block's mean        30 ps          17.4 ps       13.0 ps
-flat timing, worst setup / hold (both modes)     0 ps           +12.5 / +6.9  +152 / +1.5
-===============================================  =============  ============  ============
+===============================================  =============  ==============  ==============
+figure                                           limit or plan  SS              FF
+===============================================  =============  ==============  ==============
+insertion, pin to any register                   650 ps         571.2 ps        344.5 ps
+slice latency (slice Liberty)                    300 ps         275 ps          153 ps
+skew within a slice                              60 ps          22.0 ps         18.3 ps
+skew across the block                            120 ps         38.4 ps         24.6 ps
+top port registers about the block's mean        30 ps          12.0 ps         13.1 ps
+flat timing, worst setup / hold (both modes)     0 ps           +12.5 / +14.9   +156 / +2.3
+===============================================  =============  ==============  ==============
 
 Test
 ----
