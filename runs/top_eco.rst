@@ -31,9 +31,9 @@ Before the stage was written, the swap was timed on the hand-off views of releas
 self-contained SDC and Liberty, as the read-back reads them), one corner a session, with
 ``replace_cell`` on the gate and nothing else:
 
-==================================================  ==================  ==================
+===================================================  ==================  ==================
 figure (the project's timing on the hand-off views)  RVT gate            LVT gate
-==================================================  ==================  ==================
+===================================================  ==================  ==================
 worst setup, func, SS                                +9.71 ps            +23.77 ps
 the gate's enable, SS                                +9.71 ps            +23.77 ps
 worst hold into the ingest registers, SS             +10.75 ps           +23.54 ps
@@ -42,7 +42,7 @@ worst hold from the ingest registers, FF             +16.08 ps           +16.09 
 worst setup from the ingest registers, SS            +76.15 ps           +88.93 ps
 clock at ``u_ingest.payload[5]``, SS                 613.9 ps            601.1 ps
 clock at ``u_ingest.payload[5]``, FF                 360.0 ps            355.2 ps
-==================================================  ==================  ==================
+===================================================  ==================  ==================
 
 The gated clock comes 12.8 ps earlier at SS and 4.7 ps earlier at FF, and the ingest registers move
 towards the block's mean (the clock-tree check of release 1.0 found ``u_ingest.state[0]`` the farthest
@@ -94,18 +94,28 @@ at commit b596852, on the working build (16:32 to 17:08 UTC, 2121 s)::
 The equivalence proof of the routed netlist by the project's own target (``make equiv``) also gave
 EQUIVALENT, exit 0, for the top with the LVT gate.
 
-====================================  =========================================  ==========================================
-worst path (sign-off)                 release 1.0 (RVT gate)                     commit b596852 (LVT gate)
-====================================  =========================================  ==========================================
-setup, func, SS                       ``chs_tvalid`` to the gate's enable, +9.75  ``chs_tvalid`` to the gate's enable, +25.31
-next setup paths, func, SS            ``scan_in[63]`` to ``chain_data[409]``,    ``scan_in[63]`` to ``chain_data[409]``,
-                                      +25.1                                      +26.6; ``scan_in[70]`` to
-                                                                                 ``u_ingest.reg_data[9]``, +29.2
-hold, FF, both modes                  ``chs_tdata[15]`` to                       ``scan_in[18]`` to
-                                      ``u_ingest.payload[527]``, +5.50           ``u_qr.u_engine.element_im[3][14]``, +6.38
-static drop VDD / VSS                 1.4329% / 1.1906%                          1.4329% / 1.1906%
-virus power                           281.72 mW                                  281.72 mW
-====================================  =========================================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - worst path (sign-off)
+     - release 1.0 (RVT gate)
+     - commit b596852 (LVT gate)
+   * - setup, func, SS
+     - ``chs_tvalid`` to the gate's enable, +9.75 ps
+     - ``chs_tvalid`` to the gate's enable, +25.31 ps
+   * - next setup paths, func, SS
+     - ``scan_in[63]`` to ``chain_data[409]``, +25.1 ps
+     - ``scan_in[63]`` to ``chain_data[409]``, +26.6 ps; ``scan_in[70]`` to
+       ``u_ingest.reg_data[9]``, +29.2 ps
+   * - hold, FF, both modes
+     - ``chs_tdata[15]`` to ``u_ingest.payload[527]``, +5.50 ps
+     - ``scan_in[18]`` to ``u_qr.u_engine.element_im[3][14]``, +6.38 ps
+   * - static drop VDD / VSS
+     - 1.4329% / 1.1906%
+     - 1.4329% / 1.1906%
+   * - virus power
+     - 281.72 mW
+     - 281.72 mW
 
 The gate's setup time fell from 61.7 to 47.7 ps. The top's setup is now set by a group of port paths
 between +25 and +30 ps rather than by one gate.
