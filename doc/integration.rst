@@ -61,16 +61,17 @@ clk_core   0.8138 ns (1,228.8 MHz)          10 ns (100 MHz)
 =========  ===============================  ==================
 
 The clock uncertainty is 24 ps for setup and 8 ps for hold in both modes, with 5% on-chip variation.
-On the layout of top sign-off 3 the project's clock-tree check measured the block from the pin.
+On the layout of release 1.1 (commit b596852) the project's clock-tree check measured the block from
+the pin.
 
 =======================================================  ==========  ==========
 figure                                                   SS          FF
 =======================================================  ==========  ==========
 insertion, pin to any register (limit 650 ps)            571.2 ps    344.5 ps
-mean arrival at the block's registers                    546.6 ps    329.8 ps
+mean arrival at the block's registers                    546.3 ps    329.7 ps
 skew in a slice (limit 60 ps)                            22.0 ps     18.3 ps
 skew across the block (limit 120 ps)                     38.4 ps     24.6 ps
-port registers about the block's mean (limit 30 ps)      17.4 ps     13.0 ps
+port registers about the block's mean (limit 30 ps)      12.0 ps     13.1 ps
 =======================================================  ==========  ==========
 
 The chip's tree must balance the registers that face the block against the mean arrival of
@@ -203,8 +204,8 @@ SRAMs account for 68 mW of the block (24 x 2.5 and 2 x 4.0), and the six of a sl
 ==================  =============================================================  ======================
 workload            figure                                                         run
 ==================  =============================================================  ======================
-virus, block        238.3 mW at SS in the project's power check (170.3 mW of cells     power-ratio check on
-                    and 68.0 mW of SRAMs)                                          the final layouts
+virus, block        238.3 mW at SS in the project's power check (170.3 mW of       power-ratio check on
+                    cells and 68.0 mW of SRAMs)                                    the final layouts
 virus, one slice    59.8 mW                                                        slice sign-off 4
 sustained           172.7 mW (104.7 mW of cells), so the virus draws 1.38 times    power-ratio check on
                     its power with every SRAM at its stated power in both runs,    the final layouts
@@ -279,6 +280,14 @@ IR maps is the specification's estimate of 2.5 mW and 4.0 mW a macro. Both are e
 Release
 -------
 
+Release 1.1 (commit b596852) is the package to integrate. It differs from release 1.0 only in the
+top's ECO, which gives the ingest clock gate its LVT flavour of the same layout (record Top ECO):
+the top's setup slack rose from +9.8 to +25.3 ps and its hold from +5.5 to +6.4 ps, and its drop,
+power, pins and outline are unchanged.
+``make signoff`` from a clean clone of that commit signed both levels off with ``--release``, passed
+every own check, built the package and read it back, with the slack of both levels in both modes at
+SS and FF equal to sign-off's to 0.01 ps (record Release 1.1).
+
 Release 1.0 (commit 4ec5663) was built, signed off with ``--release`` at both levels and handed off
 by ``make signoff`` from a clean clone (record Release 1.0). In the same command the package was
 read back: every layout, timing and manifest line passed, the slack of both levels in both modes at
@@ -287,6 +296,4 @@ SS and FF equalled sign-off's to 0.01 ps, and each damaged copy failed.
 Open items
 ----------
 
-- The top holds +9.8 ps of setup against an aim of +10 ps left for a metal ECO, set by the ingest
-  clock gate's enable from ``chs_tvalid``.
 - SRAM timing and power are estimates, as above.

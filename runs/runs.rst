@@ -179,6 +179,26 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - not run
      - 7,008
+   * - release 1.1, slice
+     - hbf_slice
+     - b596852
+     - sign-off --release from a clean clone, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,158
+   * - release 1.1, top
+     - hbf_top
+     - b596852
+     - sign-off --release from a clean clone, SIGNOFF PASS
+     - +25.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,008
 
 Records
 -------
@@ -196,3 +216,4 @@ Records
 - `Top sign-off 3 <top_signoff_3.rst>`_
 - `Release 1.0: the whole sign-off from a clean clone <release_1.rst>`_
 - `Top ECO: the ingest clock gate in LVT <top_eco.rst>`_
+- `Release 1.1: the top with its ECO, from a clean clone <release_1_1.rst>`_

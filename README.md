@@ -14,8 +14,8 @@ clock trunk alone is drawn in `runs/top_clock.png`, the routed slice in `runs/sl
 
 ## Status
 
-**Release 1.0 is commit 4ec5663.** `make signoff` in a clean clone of that commit, from an empty
-build folder, rebuilt both levels and signed both off with `--release` (record Release 1.0 in
+**Release 1.1 is commit b596852.** `make signoff` in a clean clone of that commit, from an empty
+build folder, rebuilt both levels and signed both off with `--release` (record Release 1.1 in
 `runs/`):
 
 - `hbf_slice`: **SIGNOFF PASS** with `--release` (29 checks passed).
@@ -23,33 +23,37 @@ build folder, rebuilt both levels and signed both off with `--release` (record R
   slice's passing run of the same command.
 - `make -C checks all`, in the same command, passed every own check on those layouts in one run:
   flat timing, clock tree, utilization, SLVT share, bumps, power ratio, ir-slices, four-state, scan
-  shift and the interface runs (`overtake`, `prefetch` and `disable_slot`, the last added in commit
-  c68e7f8 with the reference model's count of a slot started by a disabling `sym_first`).
-  `make -C checks cases`, run afterwards on the same build, showed each of them failing on a bad
-  input (ten cases, each `ok`).
+  shift and the interface runs (`overtake`, `prefetch` and `disable_slot`). `make -C checks cases`
+  showed each of them failing on a bad input on the release 1.0 build (ten cases, each `ok`); it was
+  not run again on release 1.1, whose only change is the one clock gate.
 - `make handoff handoff-check`, also in the same command, built the hand-off package (58 files in
   its manifest) on those layouts and read it back in clean sessions: all 38 read-back lines passed,
   with the worst setup and hold slack of both levels in both modes at SS and FF equal to the sign-off
   runs' to 0.01 ps, and the four damaged copies (clock period cut, a net left out of the SPEF, no
   sign-off report, a pin renamed in the LEF) each failed as they should. The whole command took
-  3 h 14 min on 15 cores and ended with exit status 0.
+  3 h 41 min on 15 cores and ended with exit status 0.
+
+Release 1.1 differs from release 1.0 (commit 4ec5663, record Release 1.0, also signed off with
+`--release` at both levels by the same command) in one cell: the top's ECO stage on the routed
+database gives the ingest clock gate its LVT flavour of the same layout (record Top ECO). That lifted
+the top's setup slack from +9.8 to +25.3 ps and its hold from +5.5 to +6.4 ps, and brought the
+ingest registers' clock nearer the block's mean; drop and power are unchanged.
 
 The RTL is frozen (see the plan's RTL freeze section); `signoff/pending` is empty. The figures below
-are those of the release runs, which equal slice sign-off 4 and top sign-off 3 to the last digit.
+are those of the release 1.1 runs and of the own checks in the same command.
 
-Open: setup at the top holds +9.8 ps against the aim of +10 ps left for a later metal ECO (hold
-+5.5 ps against +3 ps); the limiting path is `chs_tvalid` into the ingest clock gate's enable. Six
-mutant survivors, each shown unreachable or allowed by the bars by a hand-built copy, are listed in
-the run records. SRAM timing and power rest on the kit's typical-only SRAM views and the
-specification's per-macro estimates. The first clean-clone attempt (commit f5c6f89) found that the
-slice abstract's supply pins had been built whole since commit 71fbf8e, unseen by the working build;
-commit 4ec5663 fixed the build and makes it fail when the pins are not cut (see the release record).
+Open: six mutant survivors, each shown unreachable or allowed by the bars by a hand-built copy, are
+listed in the run records. SRAM timing and power rest on the kit's typical-only SRAM views and the
+specification's per-macro estimates. The first clean-clone attempt at release 1.0 (commit f5c6f89)
+found that the slice abstract's supply pins had been built whole since commit 71fbf8e, unseen by the
+working build; commit 4ec5663 fixed the build and makes it fail when the pins are not cut (see the
+record Release 1.0).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 | slice +21.6 ps, top +9.8 ps | sign-off |
-| hold slack, FF | at least 0 | slice +8.0 ps, top +5.5 ps | sign-off |
-| flat timing across the hierarchy, both modes, SS and FF | at least 0 | setup +12.5 ps, hold +1.5 ps | `make -C checks flat-timing` |
+| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 (aim +10 ps) | slice +21.6 ps, top +25.3 ps | sign-off |
+| hold slack, FF | at least 0 (aim +3 ps) | slice +8.0 ps, top +6.4 ps | sign-off |
+| flat timing across the hierarchy, both modes, SS and FF | at least 0 | setup +12.5 ps, hold +2.3 ps | `make -C checks flat-timing` |
 | symbol_cycles | at most 6,336 | 6,336 | bench `+test=sustained` |
 | qr_group_cycles | at most 581 | 347 | bench `+test=sustained` |
 | apply_latency_cycles | at most 10 | 8 | bench `+test=sustained` |
@@ -61,14 +65,14 @@ commit 4ec5663 fixed the build and makes it fail when the pins are not cut (see 
 | slice utilization | 62% at the floorplan | 62.7% floorplan, 64.9% routed | `make -C checks utilization` |
 | clock insertion from the pin | at most 650 ps | 571.2 ps (SS), 344.5 ps (FF) | `make -C checks clock-tree` |
 | skew in a slice / across the block | 60 / 120 ps | 22.0 / 38.4 ps (SS), 18.3 / 24.6 ps (FF) | `make -C checks clock-tree` |
-| top port registers about the block's mean | within 30 ps | 17.4 ps (SS), 13.0 ps (FF) | `make -C checks clock-tree` |
+| top port registers about the block's mean | within 30 ps | 12.0 ps (SS), 13.1 ps (FF) | `make -C checks clock-tree` |
 | SLVT share | at most 35% | 14.9% of the block's cells | `make -C checks slvt` |
 | scan chains | 72 at the top, 16 a slice, under 700 flops | every chain flushed | `make -C checks scan-shift` |
 | die area | slice 23,400 um2, top 140,700 um2 | 23,391 and 140,622 um2 | sign-off |
 
-Sign-off figures come from the release runs (record Release 1.0, commit 4ec5663; the same as slice
-sign-off 4 and top sign-off 3 in `runs/runs.rst`), the others from the project's own checks in the
-same `make signoff` run, as the last column names.
+Sign-off figures come from the release 1.1 runs (record Release 1.1, commit b596852; the slice's
+equal slice sign-off 4 and release 1.0), the others from the project's own checks in the same
+`make signoff` run, as the last column names.
 
 The cell count is about half the estimate: both levels came out smaller at their first synthesis,
 and the plan was corrected rather than padded (see the plan's Trial synthesis section). The IR maps
@@ -79,7 +83,7 @@ of both levels are in `runs/` (`ir_*.png`).
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog of both levels, one module a file |
-| `sim/` | behavioural models of the SRAM macros and the clock gate |
+| `sim/` | behavioural models of the SRAM macros and of the clock gate in its RVT and LVT flavours |
 | `model/` | the bit-exact reference model |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC of both levels and both modes |
