@@ -18,7 +18,9 @@ average, 19.8 GB at most).
 The read-back passed all 38 lines: layout, pins and Liberty of both levels, the top's GDS holding the
 slice's layout, the manifest, and the timing of both levels in both modes at SS and FF, each equal
 to the sign-off run's slack to 0.01 ps (the top: setup +25.31 ps and hold +18.24 ps at SS, setup
-+154.76 ps and hold +6.38 ps at FF in func). The four damaged copies each failed as they should.
++154.76 ps and hold +6.38 ps at FF in func). The four damaged copies each failed as they should. Afterwards ``make -C checks cases``
+ran on the same build folder (20:52 to 20:59): each of the ten cases failed its check for the stated
+reason.
 
 Release runs
 ------------

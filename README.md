@@ -23,9 +23,9 @@ build folder, rebuilt both levels and signed both off with `--release` (record R
   slice's passing run of the same command.
 - `make -C checks all`, in the same command, passed every own check on those layouts in one run:
   flat timing, clock tree, utilization, SLVT share, bumps, power ratio, ir-slices, four-state, scan
-  shift and the interface runs (`overtake`, `prefetch` and `disable_slot`). `make -C checks cases`
-  showed each of them failing on a bad input on the release 1.0 build (ten cases, each `ok`); it was
-  not run again on release 1.1, whose only change is the one clock gate.
+  shift and the interface runs (`overtake`, `prefetch` and `disable_slot`). `make -C checks cases`,
+  run afterwards on the same build, showed each of them failing on a bad input (ten cases, each
+  `ok`).
 - `make handoff handoff-check`, also in the same command, built the hand-off package (58 files in
   its manifest) on those layouts and read it back in clean sessions: all 38 read-back lines passed,
   with the worst setup and hold slack of both levels in both modes at SS and FF equal to the sign-off
