@@ -7,7 +7,9 @@ FLOW_VARIANT ?= base
 BUILD := $(HBF_ROOT)/build/$(LEVEL)
 RESULTS := $(BUILD)/results/asap7/$(LEVEL)/$(FLOW_VARIANT)
 SDC := $(HBF_ROOT)/constraints/$(LEVEL).sdc
-NETLIST := $(BUILD)/synth/$(LEVEL).v
+# A functional ECO synthesizes a patched copy of the RTL (RTL=...) into a folder of its own.
+SYNTH_DIR ?= $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(LEVEL).v
 VIEWS := $(BUILD)/$(FLOW_VARIANT)
 
 # SYNTHESIS
@@ -29,14 +31,14 @@ synth: $(NETLIST)
 
 $(NETLIST): $(RTL) $(SDC) $(HBF_ROOT)/constraints/clocks.sdc $(HBF_ROOT)/tools/synth.tcl \
   $(HBF_ROOT)/flow/$(LEVEL)/Makefile $(SYNTH_MACRO_LIBS) $(SYNTH_MACRO_LEFS)
-	mkdir -p $(BUILD)/synth
-	cd $(HBF_ROOT) && SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) \
+	mkdir -p $(SYNTH_DIR)
+	cd $(HBF_ROOT) && SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	  SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	  SYNTH_KEEP="$(SYNTH_KEEP)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) \
 	  SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_MACRO_LEFS="$(SYNTH_MACRO_LEFS)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
-	  /usr/bin/time -v $(SYNTH_TOOL) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 \
-	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	grep -E "FLOW-040|PROOF-001" $(BUILD)/synth/synth.log
+	  /usr/bin/time -v $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # LAYOUT
 # The stock flow runs on laypnr with the netlist above in place of its own synthesis. The two
@@ -169,3 +171,75 @@ tools-check:
 	done; \
 	test -f $(FLOW_HOME)/Makefile || { echo "tools-check: no flow in FLOW_HOME ($(FLOW_HOME))" >&2; missing=1; }; \
 	exit $$missing
+
+# FUNCTIONAL ECO
+# The variant eco starts from the final database of the variant ECO_START, which stays as it is.
+# A level that names ECO_RTL, a patched copy of its RTL, has that copy synthesized into eco_synth,
+# and eco_cones.py derives the patch from the two netlists. The ECO step (slice_eco.tcl, run by
+# laypnr in the flow's setting) applies it to a copy of the start database and writes 6_1_fill.odb,
+# from which the flow's final report and GDS merge make the variant's final files. The step runs
+# again when the SHA-256 digest of its inputs changes, not their dates.
+# A level without ECO_RTL keeps its database: the variant copies the start's final files and merges
+# the GDS again, with the blocks' GDS of ECO_BLOCK_GDS, which its settings name too.
+ECO_START ?= base
+ECO_RTL ?=
+ECO_BLOCK_GDS ?=
+ECO_SYNTH_DIR := $(BUILD)/eco_synth
+START_RESULTS := $(BUILD)/results/asap7/$(LEVEL)/$(ECO_START)
+ECO_LIBERTY := $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*
+ECO_INPUTS = $(RESULTS)/6_0_start.odb $(RESULTS)/6_0_start.sdc $(RESULTS)/eco_cones.tcl \
+  $(HBF_ROOT)/flow/scripts/slice_eco.tcl
+ECO_DIGEST = $(RESULTS)/eco.inputs
+keep_copy = cmp -s $(1) $(2) || cp $(1) $(2)
+
+.PHONY: eco eco-stage eco-copy
+ifneq ($(strip $(ECO_RTL)),)
+eco:
+	$(MAKE) --no-print-directory synth RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+	$(MAKE) --no-print-directory eco-stage FLOW_VARIANT=eco SYNTH_DIR=$(ECO_SYNTH_DIR)
+	$(MAKE) --no-print-directory views-files $(FINISH_TARGETS) FLOW_VARIANT=eco SYNTH_DIR=$(ECO_SYNTH_DIR)
+else
+eco:
+	$(MAKE) --no-print-directory eco-copy FLOW_VARIANT=eco
+	$(MAKE) --no-print-directory $(FINISH_TARGETS) FLOW_VARIANT=eco
+endif
+
+.PHONY: views-files
+views-files:
+	$(MAKE) --no-print-directory $(VIEW_FILES)
+
+eco-stage: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	test -f $(START_RESULTS)/6_final.odb || { echo "eco: no start database $(START_RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(RESULTS) $(LOGS)
+	$(call keep_copy,$(START_RESULTS)/6_final.odb,$(RESULTS)/6_0_start.odb)
+	$(call keep_copy,$(START_RESULTS)/6_1_fill.sdc,$(RESULTS)/6_0_start.sdc)
+	python3 $(HBF_ROOT)/flow/scripts/eco_cones.py --database $(START_RESULTS)/6_final.v --synthesized $(NETLIST) \
+	  --def $(START_RESULTS)/6_final.def \
+	  --liberty "$(ECO_LIBERTY)" --hold scan_en=0 --tcl $(RESULTS)/eco_cones.tcl.new --report $(RESULTS)/eco_cones.txt \
+	  > $(LOGS)/6_0_cones.log 2>&1 || { cat $(LOGS)/6_0_cones.log; exit 1; }
+	$(call keep_copy,$(RESULTS)/eco_cones.tcl.new,$(RESULTS)/eco_cones.tcl)
+	sha256sum $(ECO_INPUTS) > $(ECO_DIGEST).new
+	if ! cmp -s $(ECO_DIGEST).new $(ECO_DIGEST) || ! test -f $(RESULTS)/6_final.gds; then \
+	  rm -f $(RESULTS)/6_1_fill.odb $(RESULTS)/6_final.* $(LOGS)/6_report.log $(ECO_DIGEST); \
+	  $(ORFS) run RUN_SCRIPT=$(HBF_ROOT)/flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    HBF_ECO_PATCH=$(RESULTS)/eco_cones.tcl > /dev/null; \
+	  test -f $(RESULTS)/6_1_fill.odb || { tail -30 $(LOGS)/6_0_eco.log; exit 1; }; \
+	  cp $(RESULTS)/6_0_start.sdc $(RESULTS)/6_1_fill.sdc; \
+	  $(ORFS) do-6_report; \
+	  test -f $(RESULTS)/6_final.odb || exit 1; \
+	  $(ORFS) do-gds; \
+	fi
+	mv $(ECO_DIGEST).new $(ECO_DIGEST)
+
+eco-copy:
+	test -f $(START_RESULTS)/6_final.def || { echo "eco: no start layout $(START_RESULTS)/6_final.def"; exit 1; }
+	mkdir -p $(RESULTS) $(LOGS)
+	for file in 1_2_yosys.v 1_2_yosys.sdc 6_1_fill.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
+	  $(call keep_copy,$(START_RESULTS)/$$file,$(RESULTS)/$$file); \
+	done
+	sha256sum $(RESULTS)/6_final.def $(ECO_BLOCK_GDS) > $(ECO_DIGEST).new
+	if ! cmp -s $(ECO_DIGEST).new $(ECO_DIGEST) || ! test -f $(RESULTS)/6_final.gds; then \
+	  rm -f $(RESULTS)/6_final.gds $(ECO_DIGEST); \
+	  $(ORFS) do-gds; \
+	fi
+	mv $(ECO_DIGEST).new $(ECO_DIGEST)

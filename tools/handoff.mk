@@ -6,6 +6,7 @@ SHELL := bash
 
 HBF_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 VARIANT ?= base
+TOP_DESIGN ?= hbf_top
 THREADS ?= 4
 HANDOFF := $(HBF_ROOT)/build/handoff
 WORK := $(HBF_ROOT)/build/handoff_work
@@ -165,7 +166,7 @@ $(HANDOFF)/activity/%.saif.gz: $(POWER_RUN)/%.saif
 
 $(HANDOFF)/activity/%.txt: $(POWER_RUN)/%.saif $(POWER_RUN)/%.window $(POWER_RUN)/%.commit
 	mkdir -p $(@D)
-	$(call made,cd $(HBF_ROOT) && python3 flow/scripts/handoff.py activity $* $(POWER_RUN) $(HBF_ROOT)/designs/hbf_top.json $@)
+	$(call made,cd $(HBF_ROOT) && python3 flow/scripts/handoff.py activity $* $(POWER_RUN) $(HBF_ROOT)/designs/$(TOP_DESIGN).json $@)
 
 # IR MAPS
 # Voltage tables and pictures of each rail from the sign-off runs, with the slice at half a micron.
