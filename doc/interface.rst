@@ -163,11 +163,49 @@ reset or after an enable may come a few cycles late, while the slice fetches its
 For every processed RE the slice computes, for each chain ``i``,
 
 ``acc[i] = sum over k of x[k] * c[i][k]`` (complex, exact), and
-``y[i] = sat16(rnd(acc[i], s))`` for I and Q, with ``s`` the shadowed shift of the slice.
+``y[i] = sat16(rnde(acc[i], s))`` for I and Q, with ``s`` the shadowed shift of the slice.
 
-Here ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)`` for ``s`` of 1 or more and ``rnd(x, 0) = x``, and
-``sat16`` clips to -32,768 and 32,767. ``c`` is the active precoder of the RE's group. A group that
-has had no precoder since reset gives ``y = 0``.
+Here ``rnde`` rounds half to even. For ``s`` of 1 or more, with ``q = floor(x / 2^s)`` and
+``r = x - q * 2^s``, ``rnde(x, s)`` is ``q + 1`` when ``r > 2^(s-1)``, or when ``r = 2^(s-1)`` and ``q``
+is odd, and ``q`` otherwise. ``rnde(x, 0) = x``. ``sat16`` clips to -32,768 and 32,767, after the
+rounding. ``c`` is the active precoder of the RE's group. A group that has had no precoder since
+reset gives ``y = 0``.
+
+Release 1.1 rounded the chain samples half up, ``y[i] = sat16(rnd(acc[i], s))`` with the ``rnd``
+defined under QR engine. The two differ only at a tie (``r = 2^(s-1)``) with ``q`` even, where half up
+gives ``q + 1``. Ties:
+
+===  ========  =======  =======================  ============
+s    x         q        half up (release 1.1)    half to even
+===  ========  =======  =======================  ============
+1    5         2        3                        2
+1    7         3        4                        4
+1    -3        -2       -1                       -2
+1    -5        -3       -2                       -2
+15   81,920    2        3                        2
+15   114,688   3        4                        4
+15   -49,152   -2       -1                       -2
+15   -81,920   -3       -2                       -2
+===  ========  =======  =======================  ============
+
+At the limits, with ``s = 1`` (the rounded value, then ``y`` after ``sat16``):
+
+=========  =======  ====  =======================  =====================
+x          q        r     half up (release 1.1)    half to even
+=========  =======  ====  =======================  =====================
+65,533     32,766   1     32,767, y = 32,767       32,766, y = 32,766
+65,535     32,767   1     32,768, y = 32,767       32,768, y = 32,767
+65,536     32,768   0     32,768, y = 32,767       32,768, y = 32,767
+-65,535    -32,768  1     -32,767, y = -32,767     -32,768, y = -32,768
+-65,537    -32,769  1     -32,768, y = -32,768     -32,768, y = -32,768
+-65,538    -32,769  0     -32,769, y = -32,768     -32,769, y = -32,768
+-65,539    -32,770  1     -32,769, y = -32,768     -32,770, y = -32,768
+=========  =======  ====  =======================  =====================
+
+The bench run ``+test=rounding`` checks the rule on I and Q of every chain, and so in every apply
+column, with ties at each shift from 1 to 15 of both signs and both parities of ``q``, with values
+that round to 32,768 and -32,769, and with the ties at the limits, ``q`` from 32,766 to 32,767 and
+from -32,770 to -32,768.
 
 Each processed RE leaves as two beats, ``chain_sel`` 0 with chains 0 to 3 and ``chain_sel`` 1 with
 chains 4 to 7. For an RE accepted in cycle ``t`` the last beat leaves in cycle ``t + 6 + PHASES`` and
@@ -219,7 +257,9 @@ records always waiting, jobs complete at most 581 cycles apart on average.
 
 The job computes ``W = conj(Q R^-H)`` for the record ``H`` (8 by 4), so that ``H^T W`` is a real
 positive multiple of the identity for a full-rank record. The arithmetic is exact integer arithmetic
-with the rounding ``rnd`` above and ``satN``, which clips to the ``N``-bit signed range.
+with the rounding ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)`` for ``s`` of 1 or more and
+``rnd(x, 0) = x``, which rounds half up (unlike the chain samples, see Layer symbols and chain
+samples), and ``satN``, which clips to the ``N``-bit signed range.
 ``conj`` negates Q, and products of complex values are formed exactly before they are rounded, each
 part on its own.
 
