@@ -6,10 +6,11 @@ TOP_VIEWS := build/hbf_top/base
 CI := build/ci
 
 .PHONY: test bench slice top early floorplan-check layout equiv checks handoff handoff-check signoff tools-check clean
+.PHONY: eco-source slice-eco top-eco eco-bench eco-layout equiv-eco checks-eco handoff-eco release-1-1-check
 .DEFAULT_GOAL := test
 
 # CI
-test: bench slice top early floorplan-check layout equiv
+test: bench slice top early floorplan-check layout equiv eco-bench eco-layout equiv-eco
 
 # Misses listed in signoff/pending leave a partial run open and do not stop the build.
 bench:
@@ -22,6 +23,47 @@ slice:
 
 top: slice
 	$(MAKE) -C flow/hbf_top finish placed
+
+# FUNCTIONAL ECO
+# Release 1.1 is frozen: its RTL, scripts and layouts stay as they are, and the ECO's patches
+# (eco/NAME/*.patch, RTL, model and bench) are applied to a copy of rtl, model, tb and sim under
+# build/eco/NAME. Only files whose content changed are replaced there, so the stages behind them stand.
+ECO_NAME := round_half_even
+ECO_SOURCE := build/eco/$(ECO_NAME)
+
+eco-source:
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
+	cp -r rtl model tb sim $(ECO_SOURCE).new/
+	cd $(ECO_SOURCE).new && for patch in $(CURDIR)/eco/$(ECO_NAME)/*.patch; do patch -p1 --forward --quiet < $$patch; done
+	rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE).new
+
+# The slice's ECO on its routed database, then the top's GDS merged again with the new slice
+slice-eco: slice eco-source
+	$(MAKE) -C flow/hbf_slice eco ECO_NAME=$(ECO_NAME)
+
+top-eco: top slice-eco
+	$(MAKE) -C flow/hbf_top eco
+
+# The ECO's bench, coverage and mutants on the patched RTL, its frozen start, layout and slack, and
+# the proof of the ECO'd slice netlist against the patched RTL
+eco-bench: eco-source
+	signoff run signoff/hbf_slice_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/slice_eco_bench
+
+eco-layout: top-eco
+	signoff run signoff/hbf_slice_eco.toml -j 4 --only frozen,goals,placement,macros,grid,routing,slack,constrained \
+	  --out $(CI)/slice_eco_layout
+	signoff run signoff/hbf_top_eco.toml -j 4 --only lock,design,frozen,goals,placement,macros,grid,routing,slack,constrained \
+	  --out $(CI)/top_eco_layout
+
+equiv-eco: slice-eco
+	$(MAKE) -f tools/equivalence.mk equiv-slice-eco HBF_ROOT=$(CURDIR)
+
+# The frozen design still builds release 1.1: the final DEFs of both levels against the digests of
+# release 1.1's (runs/release_1_1.sha256).
+release-1-1-check: slice top
+	sha256sum -c runs/release_1_1.sha256
 
 # CHECKS BEFORE ROUTING
 early: slice top
@@ -57,9 +99,27 @@ handoff: slice top
 handoff-check:
 	$(MAKE) -f tools/handoff.mk check cases HBF_ROOT=$(CURDIR)
 
+# OWN CHECKS AND HAND-OFF OF THE ECO
+# The ECO variant of both levels, the patched RTL and bench, and the ECO's sign-off runs
+ECO_CHECKS := VARIANT=eco TOP_DESIGN=hbf_top_eco SLICE_SYNTH=$(CURDIR)/build/hbf_slice/eco_synth/hbf_slice.v \
+  IR_SLICE_RUN=$(CURDIR)/build/signoff/hbf_slice_eco IR_TOP_RUN=$(CURDIR)/build/signoff/hbf_top_eco \
+  BUMP_CONFIG=signoff/hbf_top_eco.toml BUILD=$(CURDIR)/build/checks_eco \
+  INTERFACE_TESTS="overtake prefetch disable_slot random:+seed=2"
+ECO_HANDOFF := VARIANT=eco TOP_DESIGN=hbf_top_eco SLICE_RUN=$(CURDIR)/build/signoff/hbf_slice_eco \
+  TOP_RUN=$(CURDIR)/build/signoff/hbf_top_eco POWER_RUN=$(CURDIR)/build/checks_eco/power \
+  FLAT_TIMING=$(CURDIR)/build/checks_eco/flat_timing
+
+checks-eco: top-eco
+	$(MAKE) -C checks all $(ECO_CHECKS)
+
+handoff-eco: top-eco
+	$(MAKE) -f tools/handoff.mk handoff HBF_ROOT=$(CURDIR) $(ECO_HANDOFF)
+	$(MAKE) -f tools/handoff.mk check cases HBF_ROOT=$(CURDIR) $(ECO_HANDOFF)
+
 # SIGN-OFF
-# Every level from an empty build folder to GDS and its views, the whole sign-off run of each level,
-# slice first, the project's own checks and the hand-off with its read-back. The hand-off is built
+# Release 1.2: every level from an empty build folder to GDS and its views, release 1.1's layouts
+# held to their digests, the ECO on both levels, the whole sign-off run of each ECO configuration,
+# slice first, the project's own checks and the hand-off with its read-back on the ECO'd views. The hand-off is built
 # even when an own check fails, since it reports that check's figures too. The runs are the release
 # runs by default (nothing may be open); SIGNOFF_FLAGS= runs them plainly, and SIGNOFF_JOBS pins
 # the number of the command's parallel jobs.
@@ -67,10 +127,11 @@ SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?= --release
 signoff:
 	$(MAKE) clean
-	$(MAKE) slice top
-	signoff run signoff/hbf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/hbf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	status=0; $(MAKE) -C checks all || status=1; $(MAKE) handoff handoff-check; exit $$status
+	$(MAKE) release-1-1-check
+	$(MAKE) top-eco
+	signoff run signoff/hbf_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/hbf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	status=0; $(MAKE) checks-eco || status=1; $(MAKE) handoff-eco; exit $$status
 
 tools-check:
 	$(MAKE) -s -f tools/flow.mk tools-check HBF_ROOT=$(CURDIR) LEVEL=hbf_slice

@@ -13,15 +13,17 @@ CHECKS := flat-timing clock-tree utilization slvt bumps power-ratio ir-slices fo
 .DEFAULT_GOAL := all
 
 # LAYOUTS
-# VARIANT is the flow variant that both levels are read from.
+# VARIANT is the flow variant that both levels are read from, and TOP_DESIGN the design file of its
+# RTL and bench (hbf_top_eco with the variant eco, whose RTL is the patched copy under build/eco).
 VARIANT ?= base
+TOP_DESIGN ?= hbf_top
 SLICE := $(ROOT)/build/hbf_slice/results/asap7/hbf_slice/$(VARIANT)
 TOP := $(ROOT)/build/hbf_top/results/asap7/hbf_top/$(VARIANT)
 TOP_ROUTED := $(wildcard $(TOP)/6_final.v)
 
 RUN := python3 checks/run_check.py
 TIMER := $(OPENROAD_EXE) -exit -no_splash -threads 1
-PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(ROOT)/designs/hbf_top.json"))["clocks"][0]["period_ns"])')
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(ROOT)/designs/$(TOP_DESIGN).json"))["clocks"][0]["period_ns"])')
 
 FLAT_SLICE := HBF_DESIGN=hbf_slice HBF_NETLISTS=$(SLICE)/6_final.v HBF_SPEF=$(SLICE)/6_final.spef
 FLAT_TOP := HBF_DESIGN=hbf_top HBF_NETLISTS="$(TOP)/6_final.v $(SLICE)/6_final.v" HBF_SPEF=$(TOP)/6_final.spef \
@@ -162,8 +164,8 @@ $(BUILD)/cells/liberty.v: $(BUILD)/slow.libs
 	$(call replace_if_changed,$@)
 
 # SOURCE LISTS
-TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/hbf_top.json"))["files"]))')
-BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/hbf_top.json"))["bench"]["files"]))')
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/$(TOP_DESIGN).json"))["files"]))')
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT)/designs/$(TOP_DESIGN).json"))["bench"]["files"]))')
 
 # POWER RATIO
 # Each run's window comes from the bench on the RTL: the virus run's own window, and three slots of
@@ -231,14 +233,16 @@ power-ratio: $(POWER)/sustained.power $(POWER)/virus.power
 # runs, leaves out: a second packet for a group that overtakes the QR engine's work on it, a group 0
 # load written after the group's prefetch for the next slot, and a slot started by the sym_first that
 # disables its slice.
-INTERFACE_TESTS := overtake prefetch disable_slot
+# A colon separates a run's further plusargs (random:+seed=2). The ECO's sign-off bench holds the
+# rounding run in place of the second random run, which runs here instead.
+INTERFACE_TESTS ?= overtake prefetch disable_slot
 
 .PHONY: interface
 interface: $(POWER)/rtl.f
 	@cd $(ROOT); failed=0; \
 	for test in $(INTERFACE_TESTS); do \
 	  $(RUN) "interface $$test" 600 $(BUILD)/interface/$$test.log BENCH -- \
-	    $(call simulate,$(POWER)/rtl.f,hbf_tb,+test=$$test +period_ns=$(PERIOD_NS)) || failed=1; \
+	    $(call simulate,$(POWER)/rtl.f,hbf_tb,+test=$$(tr ':' ' ' <<< $$test) +period_ns=$(PERIOD_NS)) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -252,9 +256,11 @@ $(FOUR_STATE)/rtl.f: $(addprefix $(ROOT)/,$(TOP_RTL)) $(ROOT)/checks/four_state_
 	printf '%s\n' $(addprefix $(ROOT)/,$(TOP_RTL)) $(SRAM_MODELS) $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv \
 	  $(ROOT)/checks/four_state_tb.sv > $@
 
-$(FOUR_STATE)/slice.f: $(BUILD)/cells/kit.f $(ROOT)/build/hbf_slice/synth/hbf_slice.v $(ROOT)/checks/four_state_slice_tb.sv
+SLICE_SYNTH ?= $(ROOT)/build/hbf_slice/synth/hbf_slice.v
+
+$(FOUR_STATE)/slice.f: $(BUILD)/cells/kit.f $(SLICE_SYNTH) $(ROOT)/checks/four_state_slice_tb.sv
 	mkdir -p $(FOUR_STATE)
-	printf '%s\n' $(ROOT)/rtl/hbf_pkg.sv $$(cat $<) $(SRAM_MODELS) $(ROOT)/build/hbf_slice/synth/hbf_slice.v \
+	printf '%s\n' $(ROOT)/rtl/hbf_pkg.sv $$(cat $<) $(SRAM_MODELS) $(SLICE_SYNTH) \
 	  $(ROOT)/checks/four_state_slice_tb.sv > $@
 
 $(FOUR_STATE)/top.f: $(BUILD)/cells/kit.f $(ROOT)/checks/four_state_tb.sv

@@ -5,6 +5,11 @@ HBF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RTL := $(addprefix $(HBF_ROOT)/rtl/,hbf_pkg.sv hbf_slice.sv hbf_slice_ctrl.sv hbf_store.sv \
   hbf_coef.sv hbf_apply_col.sv hbf_sram_256x128.sv hbf_clock_gate.sv)
 
+# The patched copy of the same RTL that the functional ECO synthesizes (the ECO's patches applied
+# under build/eco by the top Makefile)
+ECO_NAME ?= round_half_even
+ECO_RTL := $(patsubst $(HBF_ROOT)/rtl/%,$(HBF_ROOT)/build/eco/$(ECO_NAME)/rtl/%,$(RTL))
+
 # Each apply column is kept whole in synthesis, so that the floorplan can put it into its band.
 SYNTH_KEEP := hbf_apply_col
 

@@ -3,6 +3,14 @@ HBF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 SLICE_VIEWS := $(HBF_ROOT)/build/hbf_slice/base
 
+# The ECO variant keeps the top's database and takes the slice's ECO views and GDS.
+ifeq ($(FLOW_VARIANT),eco)
+SLICE_VIEWS := $(HBF_ROOT)/build/hbf_slice/eco
+export HBF_SLICE_VIEWS := $(SLICE_VIEWS)
+export HBF_SLICE_RESULTS := $(HBF_ROOT)/build/hbf_slice/results/asap7/hbf_slice/eco
+ECO_BLOCK_GDS := $(HBF_SLICE_RESULTS)/6_final.gds
+endif
+
 # RTL of the top, the package first. The slices are hardened, so their own files stay out.
 RTL := $(addprefix $(HBF_ROOT)/rtl/,hbf_pkg.sv hbf_clock_gate.sv hbf_sram_256x256.sv hbf_qr_booth.sv \
   hbf_qr_multiplier.sv hbf_qr_rsqrt.sv hbf_qr_product.sv hbf_qr_pick.sv hbf_qr_engine.sv hbf_qr.sv \
