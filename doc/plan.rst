@@ -553,3 +553,45 @@ block               30,314                  39,294 of SRAM                      
 The block's standard-cell area is the top's and four slices'. Its SRAM area is 24 slice SRAMs of
 1,404.5 um2 and two codebook SRAMs of 2,793 um2.
 
+
+ECO: chain samples rounded half to even
+----------------------------------------
+
+Release 1.1 rounds the chain samples half up, so every tie moves towards plus infinity and the
+samples that feed the IFFT carry a bias at the ties. Release 1.2 rounds them half to even, as the
+section Layer symbols and chain samples of the interface specification states. The QR engine keeps
+its rounding, and nothing else changes at any port: the same cycles, the same latency and the same
+pins.
+
+The change is made as an ECO on the signed-off slice, because it touches only the last stage of the
+apply pipeline of each column and the slice's layout, timing and drop are closed. The frozen design
+stays as it is: its RTL and scripts still build release 1.1, and ``eco/round_half_even`` holds the
+change as patches to the RTL, the reference model and the testbench, which make applies to a copy
+under ``build/eco``.
+
+The RTL keeps the half-up sum, shift and clip of each column. Each column also flags a tie on each of
+its two samples, and the slice clears the LSB of a tied sample that is not clipped high. The bias has
+already rounded a tie up, so clearing the LSB keeps the carry of an odd quotient and takes back that
+of an even one. A sample clipped high keeps its LSB, and one clipped low has it clear. The tie is
+tested on the carry-save form of the low sum bits, because the sum itself arrives too late in the
+cycle for a zero test after it: the low ``k`` bits of ``x + y`` are zero exactly when bit ``i`` of
+``x ^ y`` equals bit ``i - 1`` of ``x | y`` for every ``i`` below ``k``.
+
+Only the LSB of each of the eight samples of a slice changes, so eight registers of the slice output
+(``chain_data`` bits 0, 16, ... 112) take a new next state. The ECO stage brings their new fan-in
+cones from the synthesis of the patched RTL into release 1.1's routed database. A cone stops at
+registers, ports and SRAMs, and at every net whose value the database already has, found by
+simulating both netlists on the same random values. A net of the database that the patch would load
+more than twice feeds one new buffer instead, so that the old paths through it keep their timing.
+Cells left without loads are removed.
+
+What is frozen and what may move:
+
+- Both levels keep their pins, pin order and outline.
+- The top keeps its netlist and placement. Its GDS is merged again with the new slice layout, and it
+  is signed off again on the slice's new Liberty, power and GDS.
+- The slice keeps its placement and clock tree, except for the cells that the patch removes. Only
+  new cells are placed, with every other cell locked, and only the nets whose pins changed are routed
+  again. The repair of the new paths may size cells on them and remove buffers there.
+- A rounding stage that cannot meet timing without another register would be a new design step, not
+  an ECO.
