@@ -101,7 +101,7 @@ handoff-check:
 
 # OWN CHECKS AND HAND-OFF OF THE ECO
 # The ECO variant of both levels, the patched RTL and bench, and the ECO's sign-off runs
-ECO_CHECKS := VARIANT=eco TOP_DESIGN=hbf_top_eco SLICE_SYNTH=$(CURDIR)/build/hbf_slice/eco_synth/hbf_slice.v \
+ECO_CHECKS := VARIANT=eco START_VARIANT=base TOP_DESIGN=hbf_top_eco SLICE_SYNTH=$(CURDIR)/build/hbf_slice/eco_synth/hbf_slice.v \
   IR_SLICE_RUN=$(CURDIR)/build/signoff/hbf_slice_eco IR_TOP_RUN=$(CURDIR)/build/signoff/hbf_top_eco \
   BUMP_CONFIG=signoff/hbf_top_eco.toml BUILD=$(CURDIR)/build/checks_eco \
   INTERFACE_TESTS="overtake prefetch disable_slot random:+seed=2"

@@ -86,7 +86,10 @@ clock-tree: $(BUILD)/slow.libs $(BUILD)/fast.libs
 # UTILIZATION
 # The slice's outline was sized from the trial synthesis for 62% at the floorplan. More than a point
 # off means that the outline no longer follows the netlist. Later stages and the top are reported.
+# An ECO variant starts from the routed database of START_VARIANT, whose floorplan and placement it
+# keeps, so those stages are read there.
 FLOORPLAN_STAGE ?= 2_floorplan
+START_VARIANT ?= $(VARIANT)
 UTILIZATION_RUNS := hbf_slice:$(FLOORPLAN_STAGE):floorplan:62 hbf_slice:3_place:placed: hbf_slice:6_final:routed: \
   hbf_top:$(FLOORPLAN_STAGE):floorplan: hbf_top:3_place:placed: hbf_top:6_final:routed:
 
@@ -95,7 +98,8 @@ utilization:
 	for entry in $(UTILIZATION_RUNS); do \
 	  IFS=: read level file stage target <<< "$$entry"; \
 	  $(RUN) "utilization $$level $$stage" 300 $(BUILD)/utilization/$${level}_$$stage.log -- \
-	    env HBF_LEVEL=$$level HBF_STAGE=$$stage HBF_ODB=$(ROOT)/build/$$level/results/asap7/$$level/$(VARIANT)/$$file.odb \
+	    env HBF_LEVEL=$$level HBF_STAGE=$$stage \
+	    HBF_ODB=$(ROOT)/build/$$level/results/asap7/$$level/$$([ $$file = 6_final ] && echo $(VARIANT) || echo $(START_VARIANT))/$$file.odb \
 	    HBF_TARGET=$$target HBF_TOLERANCE=1 $(TIMER) checks/utilization.tcl || failed=1; \
 	done; \
 	exit $$failed

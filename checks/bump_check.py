@@ -16,11 +16,14 @@ class CheckError(Exception):
 
 
 # CONFIGURATION
-# Included files add up, so their tables are merged and a key given twice is an error.
+# Included files add up, so their tables are merged, arrays of tables (goals) are joined, and any
+# other key given twice is an error.
 def merge(into, table, source):
     for key, value in table.items():
         if key in into and isinstance(into[key], dict) and isinstance(value, dict):
             merge(into[key], value, source)
+        elif key in into and isinstance(into[key], list) and isinstance(value, list):
+            into[key] = into[key] + value
         elif key in into:
             raise CheckError(f"{source} sets {key} again")
         else:
