@@ -50,7 +50,7 @@
      end else begin
        sym_data[SYM_WORD * k +: SYM_WORD] = random_symbols(data_rng[k]);
      end
-@@ -1991,6 +2012,309 @@
+@@ -1991,6 +2012,313 @@
      finish_test();
    endtask
  
@@ -147,6 +147,8 @@
 +    int       visit;
 +    longint   target_re;
 +    longint   target_im;
++    int       z_step;
++    int       u_step;
 +    symbols_t x;
 +    cplx_t    acc;
 +    symbol_number = int'(n / RES_PER_SYMBOL);
@@ -157,7 +159,9 @@
 +    visit = re / CHAINS;
 +    target_re = rounding_target(s, visit % ROUNDING_KINDS, visit / ROUNDING_KINDS);
 +    target_im = rounding_target(s, (visit + 3) % ROUNDING_KINDS, (visit + 3) / ROUNDING_KINDS);
-+    if (!rounding_symbols(k, g, i, target_re, target_im, x)) begin
++    z_step = rng.range(-7, 7);
++    u_step = rng.range(-64, 64);
++    if (!rounding_symbols(k, g, i, target_re, target_im, z_step, u_step, x)) begin
 +      fail($sformatf("rounding: no symbols give chain %0d the values %0d and %0d", i, target_re, target_im));
 +    end
 +    acc = chain_acc(x, rounding_words[k][g], i);
@@ -360,7 +364,7 @@
    // MAIN
    initial begin
      period_ns = 0.8138;
-@@ -2030,6 +2354,8 @@
+@@ -2030,6 +2358,8 @@
      codeword_beats = 0;
      settle_deadline = 0;
      reset_start = 0;
@@ -369,7 +373,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      rng = new(longint'(seed));
      stream_rng = new(longint'(seed) + 1000);
-@@ -2075,6 +2401,7 @@
+@@ -2075,6 +2405,7 @@
        "overtake":  test_overtake();
        "prefetch":  test_prefetch();
        "random":    test_random();
@@ -379,7 +383,7 @@
      report();
 --- a/tb/hbf_tb_pkg.sv
 +++ b/tb/hbf_tb_pkg.sv
-@@ -166,6 +166,113 @@
+@@ -166,6 +166,119 @@
      return value;
    endfunction
  
@@ -433,7 +437,9 @@
 +  endfunction
 +
 +  // Symbols u, v, w and z (10 bits each, role 0 in the low bits) with -2048 (u + v) + 64 w + z = t.
-+  function automatic bit rounding_split(longint t, output logic [39:0] parts);
++  // z_step moves z by multiples of 64 and u_step shifts the split of u + v, so that the low bits of
++  // both half sums of a column vary. With no step, z lies in -32..31 and u and v differ by one at most.
++  function automatic bit rounding_split(longint t, int z_step, int u_step, output logic [39:0] parts);
 +    longint z;
 +    longint rest;
 +    longint w0;
@@ -442,6 +448,7 @@
 +    longint u;
 +    z = t - ((t >>> 6) <<< 6);
 +    if (z >= 32) z -= 64;
++    z += 64 * z_step;
 +    rest = (t - z) >>> 6;
 +    w0 = rest - ((rest >>> 5) <<< 5);
 +    if (w0 >= 16) w0 -= 32;
@@ -449,13 +456,15 @@
 +    if (b > 1022) b = 1022;
 +    if (b < -1024) b = -1024;
 +    w = rest + 32 * b;
-+    u = b >>> 1;
++    u = (b >>> 1) + u_step;
 +    parts = {10'(z), 10'(w), 10'(b - u), 10'(u)};
-+    return w >= -512 && w <= 511 && -2048 * b + 64 * w + z == t;
++    return w >= -512 && w <= 511 && u >= -512 && u <= 511 && b - u >= -512 && b - u <= 511
++           && z >= -512 && z <= 511 && -2048 * b + 64 * w + z == t;
 +  endfunction
 +
 +  // Layer symbols that give chain i of group g in slice k the lane values (re, im).
-+  function automatic bit rounding_symbols(int k, int g, int i, longint re, longint im, output symbols_t x);
++  function automatic bit rounding_symbols(int k, int g, int i, longint re, longint im, int z_step, int u_step,
++                                          output symbols_t x);
 +    logic [8:0]  layout;
 +    logic [39:0] parts_i;
 +    logic [39:0] parts_q;
@@ -463,8 +472,9 @@
 +    int          layer;
 +    layout = rounding_layout(k, g, i);
 +    // turned: re = -(a . x_q) and im = a . x_i
-+    if (layout[8]) ok = rounding_split(im, parts_i) & rounding_split(-re, parts_q);
-+    else ok = rounding_split(re, parts_i) & rounding_split(im, parts_q);
++    if (layout[8]) ok = rounding_split(im, z_step, u_step, parts_i) & rounding_split(-re, z_step, u_step, parts_q);
++    else ok = rounding_split(re, z_step, u_step, parts_i) & rounding_split(im, z_step, u_step, parts_q);
++    if (!ok && (z_step != 0 || u_step != 0)) return rounding_symbols(k, g, i, re, im, 0, 0, x);
 +    x = '0;
 +    for (int role = 0; role < 4; role++) begin
 +      layer = int'(layout[2 * role +: 2]);
@@ -493,7 +503,7 @@
    // CONJUGATE RULE
    // H^T C in real arithmetic. Returns the worst deviation from alpha I, relative to alpha, and 1e9 when
    // alpha is not positive.
-@@ -206,7 +313,7 @@
+@@ -206,7 +319,7 @@
    endfunction
  
    // WEST SOURCE PLAN
