@@ -275,6 +275,18 @@ if {[check_antennas]} {
   error "ECO: antenna violations remain after three repairs"
 }
 
+# THRESHOLD SWAPS ON THE EXTRACTED WIRES
+# Extracted, the paths that the patch slowed read a few ps worse than on the estimates, and the
+# slice's timing views are written from this extraction. Cells on paths under 8 ps swap to a faster
+# threshold flavour, which keeps their size and pins, so the routing stands.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+report_worst_slack -max
+repair_timing -setup -setup_margin 8 -few_cells -sequence "vt_swap"
+report_worst_slack -max
+report_worst_slack -min
+
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
