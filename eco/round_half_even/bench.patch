@@ -383,7 +383,7 @@
      report();
 --- a/tb/hbf_tb_pkg.sv
 +++ b/tb/hbf_tb_pkg.sv
-@@ -166,6 +166,119 @@
+@@ -166,6 +166,124 @@
      return value;
    endfunction
  
@@ -472,9 +472,14 @@
 +    int          layer;
 +    layout = rounding_layout(k, g, i);
 +    // turned: re = -(a . x_q) and im = a . x_i
-+    if (layout[8]) ok = rounding_split(im, z_step, u_step, parts_i) & rounding_split(-re, z_step, u_step, parts_q);
-+    else ok = rounding_split(re, z_step, u_step, parts_i) & rounding_split(im, z_step, u_step, parts_q);
-+    if (!ok && (z_step != 0 || u_step != 0)) return rounding_symbols(k, g, i, re, im, 0, 0, x);
++    // the steps first, and none where they leave a symbol out of range
++    ok = 0;
++    for (int plain = 0; plain < 2 && !ok; plain++) begin
++      if (layout[8]) ok = rounding_split(im, plain ? 0 : z_step, plain ? 0 : u_step, parts_i)
++                          & rounding_split(-re, plain ? 0 : z_step, plain ? 0 : u_step, parts_q);
++      else ok = rounding_split(re, plain ? 0 : z_step, plain ? 0 : u_step, parts_i)
++                & rounding_split(im, plain ? 0 : z_step, plain ? 0 : u_step, parts_q);
++    end
 +    x = '0;
 +    for (int role = 0; role < 4; role++) begin
 +      layer = int'(layout[2 * role +: 2]);
@@ -503,7 +508,7 @@
    // CONJUGATE RULE
    // H^T C in real arithmetic. Returns the worst deviation from alpha I, relative to alpha, and 1e9 when
    // alpha is not positive.
-@@ -206,7 +319,7 @@
+@@ -206,7 +324,7 @@
    endfunction
  
    // WEST SOURCE PLAN
