@@ -280,7 +280,25 @@ IR maps is the specification's estimate of 2.5 mW and 4.0 mW a macro. Both are e
 Release
 -------
 
-Release 1.1 (commit b596852) is the package to integrate. It differs from release 1.0 only in the
+Release 1.2 changes the chain samples from round half up to round half to even (interface
+specification, Layer symbols and chain samples), made as an ECO on release 1.1's routed slice (record
+Rounding ECO). For the integrator:
+
+- The pins, their order and the outline of both levels are the same, and so are the top's netlist,
+  placement and routing. The top's GDS is merged again with the new slice layout.
+- The slice's GDS, LEF abstract, Liberty views, netlist and SPEF are new. The LEF's pins and
+  obstructions cover the same shapes, and the Liberty views change in the arcs into ``chain_data``.
+- At the east port, a sample whose value before rounding is exactly half way between two integers
+  now takes the even one. Every other sample, the cycles and the latency (8 at ``COLUMNS = 4``) are
+  unchanged. A receiver that models the chain samples bit-exactly needs the new rule.
+- The QR engine and the precoders are unchanged.
+
+Release 1.2 is not released yet: the ECO'd slice has signed off in the working build (not with
+``--release``), and the top's sign-off, the own checks on the new views and the clean-clone
+``make signoff`` are still to come (README Status). Until then release 1.1 is the package to
+integrate.
+
+Release 1.1 (commit b596852) differs from release 1.0 only in the
 top's ECO, which gives the ingest clock gate its LVT flavour of the same layout (record Top ECO):
 the top's setup slack rose from +9.8 to +25.3 ps and its hold from +5.5 to +6.4 ps, and its drop,
 power, pins and outline are unchanged.

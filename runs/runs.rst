@@ -199,6 +199,56 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 7,008
+   * - rounding ECO, first cones
+     - hbf_slice
+     - not committed (the first RTL patch)
+     - ECO stage to the final report (flow figures)
+     - -378.4
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - rounding ECO, final stage
+     - hbf_slice
+     - 814f917
+     - ECO stage to the final report (flow figures)
+     - -2.8
+     - -2.8
+     - not read
+     - 0
+     - 0
+     - 6,230
+   * - rounding ECO, slice sign-off before the threshold swaps
+     - hbf_slice
+     - 814f917
+     - sign-off, plain run with --record, SIGNOFF PASS (the top then failed min_period)
+     - +9.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 6,230
+   * - rounding ECO, threshold swaps on the extracted routes
+     - hbf_slice
+     - 37cf883
+     - ECO stage to the final report (flow figures)
+     - +6.6
+     - 0
+     - not read
+     - 0
+     - 0
+     - 6,230
+   * - rounding ECO, slice sign-off
+     - hbf_slice
+     - 462c2ad
+     - sign-off, plain run with --record, SIGNOFF PASS
+     - +19.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 6,230
 
 Records
 -------
@@ -217,3 +267,4 @@ Records
 - `Release 1.0: the whole sign-off from a clean clone <release_1.rst>`_
 - `Top ECO: the ingest clock gate in LVT <top_eco.rst>`_
 - `Release 1.1: the top with its ECO, from a clean clone <release_1_1.rst>`_
+- `Rounding ECO: chain samples rounded half to even <eco_round_half_even.rst>`_

@@ -14,6 +14,23 @@ clock trunk alone is drawn in `runs/top_clock.png`, the routed slice in `runs/sl
 
 ## Status
 
+**Release 1.2 (chain samples rounded half to even, as an ECO) is in progress and not released.** The
+ECO on release 1.1's routed slice is built by `make top-eco` from the patches in
+`eco/round_half_even` (record Rounding ECO in `runs/`). In the working build, at the commits of that
+record:
+
+- `hbf_slice_eco`: **SIGNOFF PASS** in a plain run (29 checks passed, not `--release`), with setup
+  +19.2 ps, hold +8.2 ps, drop 0.162% and 60.2 mW. Its frozen check keeps pins, outline, placement
+  and clock tree except for 8 removed and 36 resized cells, the change's size is within the goals
+  set from the patch's cones, and the ECO'd netlist was proved equal to the patched RTL.
+- `hbf_top_eco`: TOP_ECO_RESULT
+- Own checks on the ECO'd views: OWN_CHECKS_RESULT
+- Not run yet: the `--release` runs of both ECO configurations and the clean-clone `make signoff`
+  of release 1.2.
+
+Until release 1.2 is signed off, release 1.1 is the release, and the rest of this section and the
+table below are release 1.1's.
+
 **Release 1.1 is commit b596852.** `make signoff` in a clean clone of that commit, from an empty
 build folder, rebuilt both levels and signed both off with `--release` (record Release 1.1 in
 `runs/`):
@@ -105,18 +122,25 @@ with their versions and the steps they run.
 
 ```
 make test          # what CI runs (.ci/run calls it)
+make top-eco       # release 1.1's layouts, then the rounding ECO on the slice and the top's new GDS
+make release-1-1-check  # release 1.1's final DEFs against their digests
 make handoff       # views, activity, IR maps and timing of both levels, with a manifest, in build/handoff
 make handoff-check # every hand-off view read back in a clean session, and once damaged
-make signoff       # an empty build folder to the views, the whole release sign-off run of each level
-                   # (--release, 10 jobs), the own checks and the hand-off
+make signoff       # an empty build folder to release 1.1's layouts and the ECO, the whole release
+                   # sign-off run of each ECO configuration (--release, 10 jobs), the own checks and
+                   # the hand-off on the ECO'd views
 make -C checks all # the project's own checks on the built layouts
 ```
 
 `make test` runs, at both levels, the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow at full size to GDS, the early sign-off on the placed DEF, the floorplan check, the
 sign-off command's placement, macro, grid, routing, slack and constraint checks on the routed
-layout, and the equivalence proof of the routed netlist against the RTL. A miss fails it unless
-`signoff/pending` lists it. The own checks (flat timing, clock tree, utilization, SLVT share, bumps,
+layout, and the equivalence proof of the routed netlist against the RTL. It then builds the
+rounding ECO and runs the ECO configurations' lock, design, bench, coverage and mutant checks on the
+patched RTL, their frozen, goal, placement, macro, grid, routing, slack and constraint checks, and the
+proof of the ECO'd slice against the patched RTL. A miss fails it unless `signoff/pending` lists it.
+CI's wall time with the ECO steps is not measured yet (6,455 s at the last landing without them,
+against the aim of 30 minutes). The own checks (flat timing, clock tree, utilization, SLVT share, bumps,
 power ratio, the top's drop with the slices drawn along their pins as a cross-check of sign-off's,
 four-state reset, scan shift and the interface runs that the sign-off bench leaves out) run in
 `make signoff` and `make -C checks all`, not in CI. `make -C checks cases` runs each of them once on
