@@ -23,8 +23,8 @@ record:
   +19.2 ps, hold +8.2 ps, drop 0.162% and 60.2 mW. Its frozen check keeps pins, outline, placement
   and clock tree except for 8 removed and 36 resized cells, the change's size is within the goals
   set from the patch's cones, and the ECO'd netlist was proved equal to the patched RTL.
-- `hbf_top_eco`: TOP_ECO_RESULT
-- Own checks on the ECO'd views: OWN_CHECKS_RESULT
+- `hbf_top_eco`: its sign-off on the new slice views has not finished yet.
+- Own checks on the ECO'd views: not all run yet.
 - Not run yet: the `--release` runs of both ECO configurations and the clean-clone `make signoff`
   of release 1.2.
 
