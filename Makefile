@@ -56,6 +56,9 @@ eco-layout: top-eco
 	  --out $(CI)/slice_eco_layout
 	signoff run signoff/hbf_top_eco.toml -j 4 --only lock,design,frozen,goals,placement,macros,grid,routing,slack,constrained \
 	  --out $(CI)/top_eco_layout
+	# The top's frozen check cannot run on a final DEF equal to its start (signoff/pending), so the
+	# two DEFs are compared here.
+	cmp build/hbf_top/results/asap7/hbf_top/eco/6_final.def build/hbf_top/results/asap7/hbf_top/base/6_final.def
 
 equiv-eco: slice-eco
 	$(MAKE) -f tools/equivalence.mk equiv-slice-eco HBF_ROOT=$(CURDIR)

@@ -117,6 +117,32 @@ steps allow new and resized cells to be placed, so the goal became "no more move
 resize allowance" (662), and the 36 are listed under ``[frozen] except`` with the 8 removed cells.
 This change of the goal was made after the run, and is listed here for that reason.
 
+Sign-off of the top
+-------------------
+
+``signoff run signoff/hbf_top_eco.toml -j 10 --record`` on the working build, with the ECO'd slice
+views of the slice run above. The top's database is unchanged: its final DEF equals release 1.1's
+byte for byte, and only its GDS was merged again. 28 checks passed, DRC and levels (which found the
+slice's passing ECO run) among them, and the verdict is SIGNOFF FAIL::
+
+    PASS  slack        36 of 36 items passed   setup +0.0253 ns (func, SS), hold +0.0064 ns (FF)
+    PASS  ir           2 of 2 items passed     1.44 % VDD, 1.20 % VSS (at most 2.0)
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    ERROR frozen       0 of 1 items passed
+            error run: frozen.start is the final layout itself
+    ERROR goals        4 of 9 items passed
+            error cells_added: this run measured no figure cells_added; ...
+
+The frozen check does not compare a layout with an identical start, which is exactly what an ECO
+that leaves the top alone gives, and the goals on the change's size take their figures from it. Both
+are listed in ``signoff/pending`` as ``tool:`` rows, and ``make test`` compares the two DEFs instead.
+
+The project's own checks ran on the ECO'd views, each target once (flat timing, clock tree,
+utilization, SLVT, bumps, power ratio, ir-slices, four-state, scan shift and the interface runs with
+the second random run), and all passed: flat setup +6.6 ps at SS and hold +2.5 ps at FF, SLVT 15.1%,
+power ratio 1.38, drop with the slices drawn along their pins 1.436% and 1.197%.
+
 How it got there
 ----------------
 

@@ -249,6 +249,16 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 6,230
+   * - rounding ECO, top sign-off
+     - hbf_top
+     - 462c2ad
+     - sign-off, plain run with --record, SIGNOFF FAIL: 28 passed, frozen could not run (start equals final), goals without figures
+     - +25.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,008
 
 Records
 -------

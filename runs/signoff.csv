@@ -44,3 +44,18 @@ hbf_top,setup_slack_ns,0.02531
 hbf_top,synth_cells,33792
 hbf_top,timed_endpoints,41330
 hbf_top,wire_length_um,515917
+hbf_top_eco,bench_apply_latency_cycles,8
+hbf_top_eco,bench_qr_group_cycles,347
+hbf_top_eco,bench_symbol_cycles,6336
+hbf_top_eco,cell_area_um2,7007.56
+hbf_top_eco,core_area_um2,140238
+hbf_top_eco,die_area_um2,140622
+hbf_top_eco,excepted_endpoints,72
+hbf_top_eco,exceptions,2
+hbf_top_eco,hold_slack_ns,0.006378
+hbf_top_eco,period_ns,0.8138
+hbf_top_eco,power_mw,283.36
+hbf_top_eco,setup_slack_ns,0.02531
+hbf_top_eco,synth_cells,33792
+hbf_top_eco,timed_endpoints,41330
+hbf_top_eco,wire_length_um,515917

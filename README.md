@@ -23,8 +23,17 @@ record:
   +19.2 ps, hold +8.2 ps, drop 0.162% and 60.2 mW. Its frozen check keeps pins, outline, placement
   and clock tree except for 8 removed and 36 resized cells, the change's size is within the goals
   set from the patch's cones, and the ECO'd netlist was proved equal to the patched RTL.
-- `hbf_top_eco`: its sign-off on the new slice views has not finished yet.
-- Own checks on the ECO'd views: not all run yet.
+- `hbf_top_eco` (the top's database unchanged, its GDS merged with the new slice, timed on the new
+  slice views): in a plain run with `--record`, 28 checks passed, among them slack (setup +25.3 ps,
+  hold +6.4 ps), ir (1.44% VDD, 1.20% VSS, limit 2.0%), bench, mutants, equiv, rtl, lvs and power.
+  DRC and levels (the slice's passing ECO run) passed too. The verdict is SIGNOFF FAIL: the frozen
+  check could not run, because the top's final DEF equals its start byte for byte, and the goals on
+  the change's size, which that check measures, have no figures. Both stand in `signoff/pending` as
+  `tool:` rows, and a comparison of the two DEFs in `make test` stands in.
+- Own checks on the ECO'd views, each target run once on the same layouts (not as one
+  `make -C checks all`): flat timing (setup +6.6 ps, hold +2.5 ps at FF), clock tree, utilization,
+  SLVT (15.1%), bumps, power ratio (1.38), ir-slices (1.436% / 1.197%), four-state, scan shift and
+  the interface runs all passed.
 - Not run yet: the `--release` runs of both ECO configurations and the clean-clone `make signoff`
   of release 1.2.
 
