@@ -15,21 +15,20 @@ start = "build/hbf_slice/results/asap7/hbf_slice/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The patch removes the old drivers of the eight changed registers' next state (AND2 of the sample
 # and the beat, or the OA211 that the layout's repair made of it), which the new cones replace. The
-# repair of the paths that the patch slowed sizes cells up, and 36 of them were placed again, as the
+# repair of the paths that the patch slowed sizes cells up, and 34 of them were placed again, as the
 # ECO places new and sized cells and locks the rest. The list of those is the ECO run's.
-except = ["_15373_", "_15390_", "_15410_", "_15427_", "_15444_", "remap7221", "remap7345", "remap7347",
-  "_15430_", "_15440_", "_15448_", "_15451_", "_15453_", "_15454_", "_15458_",
-  "g_column[0].u_column._08701_", "g_column[1].u_column._07304_", "g_column[1].u_column._07598_",
-  "g_column[1].u_column._08812_", "g_column[1].u_column._09079_", "g_column[1].u_column._09092_",
-  "g_column[1].u_column._09587_", "g_column[2].u_column._07598_", "g_column[2].u_column._08065_",
-  "g_column[2].u_column._09070_", "g_column[2].u_column.half[0][7]$_SDFF_PP0_",
-  "g_column[2].u_column.half[1][3]$_SDFF_PP0_", "g_column[2].u_column.half[1][7]$_SDFF_PP0_",
-  "g_column[3].u_column._07598_", "g_column[3].u_column._08057_", "g_column[3].u_column._08065_",
-  "g_column[3].u_column._08226_", "g_column[3].u_column._08710_", "g_column[3].u_column._09000_",
-  "g_column[3].u_column._09084_", "g_column[3].u_column._09085_", "g_column[3].u_column._09092_",
+except = ["_15373_", "_15390_", "_15410_", "_15427_", "_15444_", "remap7221", "remap7345",
+  "remap7347", "_15395_", "_15396_", "_15397_", "_15408_", "_15447_", "_15448_", "_15451_",
+  "_15453_", "_15454_", "_15458_", "_15459_", "g_column[0].u_column._07598_",
+  "g_column[0].u_column._08701_", "g_column[1].u_column._07598_", "g_column[1].u_column._08226_",
+  "g_column[1].u_column._09083_", "g_column[1].u_column._09092_", "g_column[2].u_column._07598_",
+  "g_column[2].u_column._08065_", "g_column[2].u_column._09055_",
+  "g_column[2].u_column.half[1][3]$_SDFF_PP0_", "g_column[3].u_column._07598_",
+  "g_column[3].u_column._08057_", "g_column[3].u_column._08065_", "g_column[3].u_column._08710_",
+  "g_column[3].u_column._09000_", "g_column[3].u_column._09085_",
   "g_column[3].u_column.half[0][8]$_SDFF_PP0_", "g_column[3].u_column.half[1][8]$_SDFF_PP0_",
-  "rebuffer2130", "u_ctrl.chain_data[102]$_SDFF_PP0_", "u_ctrl.chain_data[106]$_SDFF_PP0_",
-  "u_ctrl.chain_data[70]$_SDFF_PP0_", "u_ctrl.chain_data[99]$_SDFF_PP0_"]
+  "rebuffer2130", "u_ctrl.chain_data[69]$_SDFF_PP0_", "u_ctrl.chain_data[70]$_SDFF_PP0_",
+  "u_ctrl.chain_data[73]$_SDFF_PP0_", "u_ctrl.chain_data[99]$_SDFF_PP0_"]
 reason = "the patch removes the old drivers of the changed registers' next state; the repair placed the cells that it sized up again"
 
 # SIZE OF THE CHANGE

@@ -8,6 +8,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
+# The flow's barred cells (weak sizes, flops without a scan twin) stay barred in the ECO's repairs.
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
