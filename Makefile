@@ -6,11 +6,27 @@ TOP_VIEWS := build/hbf_top/base
 CI := build/ci
 
 .PHONY: test bench slice top early floorplan-check layout equiv checks handoff handoff-check signoff tools-check clean
-.PHONY: eco-source slice-eco top-eco eco-bench eco-layout equiv-eco checks-eco handoff-eco release-1-1-check
+.PHONY: eco-source slice-eco top-eco eco-bench eco-layout eco-layout-checks equiv-eco checks-eco handoff-eco
+.PHONY: release-1-1-check release-1-1-tests
 .DEFAULT_GOAL := test
 
 # CI
-test: bench slice top early floorplan-check layout equiv eco-bench eco-layout equiv-eco
+# Release 1.2 is the rounding ECO on release 1.1's layouts. CI builds release 1.1 from an empty
+# folder and holds its final DEFs to their digests, so release 1.1's own checks (release-1-1-tests,
+# run in its CI and sign-off) are not repeated. The ECO's bench runs in the background beside the
+# build (the flows themselves stay one make job), then the ECO's layout checks and its proof run on
+# the built ECO. The bench's log is printed when it ends, and a miss in either fails the test.
+test:
+	$(MAKE) eco-source
+	mkdir -p $(CI)
+	$(MAKE) eco-bench > $(CI)/eco_bench.log 2>&1 & bench=$$!; \
+	status=0; $(MAKE) eco-layout-checks || status=1; \
+	wait $$bench || status=1; \
+	echo "== eco-bench (run beside the build)"; cat $(CI)/eco_bench.log; exit $$status
+
+eco-layout-checks: release-1-1-check eco-layout equiv-eco
+
+release-1-1-tests: bench slice top early floorplan-check layout equiv
 
 # Misses listed in signoff/pending leave a partial run open and do not stop the build.
 bench:
@@ -50,11 +66,15 @@ top-eco: top slice-eco
 # the proof of the ECO'd slice netlist against the patched RTL
 eco-bench: eco-source
 	signoff run signoff/hbf_slice_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/slice_eco_bench
+	signoff run signoff/hbf_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/top_eco_bench
 
+# The top's goals are left out here: three are the bench's figures (eco-bench) and the rest the
+# frozen check's, which cannot run at the top (signoff/pending). The constraint checks (constrained,
+# half an hour at the top) run in the sign-off.
 eco-layout: top-eco
-	signoff run signoff/hbf_slice_eco.toml -j 4 --only frozen,goals,placement,macros,grid,routing,slack,constrained \
+	signoff run signoff/hbf_slice_eco.toml -j 4 --only frozen,goals,placement,macros,grid,routing,slack \
 	  --out $(CI)/slice_eco_layout
-	signoff run signoff/hbf_top_eco.toml -j 4 --only lock,design,frozen,goals,placement,macros,grid,routing,slack,constrained \
+	signoff run signoff/hbf_top_eco.toml -j 4 --only lock,design,frozen,placement,macros,grid,routing,slack \
 	  --out $(CI)/top_eco_layout
 	# The top's frozen check cannot run on a final DEF equal to its start (signoff/pending), so the
 	# two DEFs are compared here.
@@ -122,19 +142,22 @@ handoff-eco: top-eco
 # SIGN-OFF
 # Release 1.2: every level from an empty build folder to GDS and its views, release 1.1's layouts
 # held to their digests, the ECO on both levels, the whole sign-off run of each ECO configuration,
-# slice first, the project's own checks and the hand-off with its read-back on the ECO'd views. The hand-off is built
-# even when an own check fails, since it reports that check's figures too. The runs are the release
-# runs by default (nothing may be open); SIGNOFF_FLAGS= runs them plainly, and SIGNOFF_JOBS pins
-# the number of the command's parallel jobs.
+# slice first, the project's own checks and the hand-off with its read-back on the ECO'd views. Each
+# of the four runs even when one before it fails (the hand-off reports the checks' figures too), and
+# any failure fails the command. The runs are the release runs by default (nothing may be open);
+# SIGNOFF_FLAGS= runs them plainly, and SIGNOFF_JOBS pins the number of the command's parallel jobs.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?= --release
 signoff:
 	$(MAKE) clean
 	$(MAKE) release-1-1-check
 	$(MAKE) top-eco
-	signoff run signoff/hbf_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/hbf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	status=0; $(MAKE) checks-eco || status=1; $(MAKE) handoff-eco; exit $$status
+	status=0; \
+	signoff run signoff/hbf_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hbf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks-eco || status=1; \
+	$(MAKE) handoff-eco || status=1; \
+	exit $$status
 
 tools-check:
 	$(MAKE) -s -f tools/flow.mk tools-check HBF_ROOT=$(CURDIR) LEVEL=hbf_slice
