@@ -6,7 +6,7 @@ TOP_VIEWS := build/hbf_top/base
 CI := build/ci
 
 .PHONY: test bench slice top early floorplan-check layout equiv checks handoff handoff-check signoff tools-check clean
-.PHONY: eco-source slice-eco top-eco eco-bench eco-layout eco-layout-checks equiv-eco checks-eco handoff-eco
+.PHONY: eco-source slice-eco top-eco eco-bench eco-bench-runs eco-layout eco-layout-checks equiv-eco checks-eco handoff-eco
 .PHONY: release-1-1-check release-1-1-tests
 .DEFAULT_GOAL := test
 
@@ -19,7 +19,7 @@ CI := build/ci
 test:
 	$(MAKE) eco-source
 	mkdir -p $(CI)
-	$(MAKE) eco-bench > $(CI)/eco_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) eco-bench-runs > $(CI)/eco_bench.log 2>&1 & bench=$$!; \
 	status=0; $(MAKE) eco-layout-checks || status=1; \
 	wait $$bench || status=1; \
 	echo "== eco-bench (run beside the build)"; cat $(CI)/eco_bench.log; exit $$status
@@ -65,6 +65,10 @@ top-eco: top slice-eco
 # The ECO's bench, coverage and mutants on the patched RTL, its frozen start, layout and slack, and
 # the proof of the ECO'd slice netlist against the patched RTL
 eco-bench: eco-source
+	$(MAKE) eco-bench-runs
+
+# The runs alone, on a patched copy already made (CI makes it once, ahead of the build beside them)
+eco-bench-runs:
 	signoff run signoff/hbf_slice_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/slice_eco_bench
 	signoff run signoff/hbf_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/top_eco_bench
 
