@@ -6,23 +6,24 @@ TOP_VIEWS := build/hbf_top/base
 CI := build/ci
 
 .PHONY: test bench slice top early floorplan-check layout equiv checks handoff handoff-check signoff tools-check clean
-.PHONY: eco-source slice-eco top-eco eco-bench eco-bench-runs eco-layout eco-layout-checks equiv-eco checks-eco handoff-eco
+.PHONY: eco-source slice-eco top-eco eco-bench eco-bench-runs eco-bench-slice eco-bench-top eco-layout eco-layout-checks equiv-eco checks-eco handoff-eco
 .PHONY: release-1-1-check release-1-1-tests
 .DEFAULT_GOAL := test
 
 # CI
 # Release 1.2 is the rounding ECO on release 1.1's layouts. CI builds release 1.1 from an empty
 # folder and holds its final DEFs to their digests, so release 1.1's own checks (release-1-1-tests,
-# run in its CI and sign-off) are not repeated. The ECO's bench runs in the background beside the
-# build (the flows themselves stay one make job), then the ECO's layout checks and its proof run on
-# the built ECO. The bench's log is printed when it ends, and a miss in either fails the test.
+# run in its CI and sign-off) are not repeated. The ECO's benches of both levels run in the background
+# beside the build (the flows themselves stay one make job), then the ECO's layout checks and its
+# proof run on the built ECO. The benches' logs are printed when they end, and any miss fails the test.
 test:
 	$(MAKE) eco-source
 	mkdir -p $(CI)
-	$(MAKE) eco-bench-runs > $(CI)/eco_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) eco-bench-slice > $(CI)/eco_bench_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) eco-bench-top > $(CI)/eco_bench_top.log 2>&1 & top=$$!; \
 	status=0; $(MAKE) eco-layout-checks || status=1; \
-	wait $$bench || status=1; \
-	echo "== eco-bench (run beside the build)"; cat $(CI)/eco_bench.log; exit $$status
+	wait $$slice || status=1; wait $$top || status=1; \
+	echo "== eco-bench (run beside the build)"; cat $(CI)/eco_bench_slice.log $(CI)/eco_bench_top.log; exit $$status
 
 eco-layout-checks: release-1-1-check eco-layout equiv-eco
 
@@ -68,18 +69,27 @@ eco-bench: eco-source
 	$(MAKE) eco-bench-runs
 
 # The runs alone, on a patched copy already made (CI makes it once, ahead of the build beside them)
-eco-bench-runs:
+eco-bench-runs: eco-bench-slice eco-bench-top
+
+eco-bench-slice:
 	signoff run signoff/hbf_slice_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/slice_eco_bench
+
+eco-bench-top:
 	signoff run signoff/hbf_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/top_eco_bench
 
 # The top's goals are left out here: three are the bench's figures (eco-bench) and the rest the
 # frozen check's, which cannot run at the top (signoff/pending). The constraint checks (constrained,
-# half an hour at the top) run in the sign-off.
+# half an hour at the top) run in the sign-off. The two levels' checks run side by side, the slice's
+# log printed when both have ended.
 eco-layout: top-eco
+	mkdir -p $(CI)
 	signoff run signoff/hbf_slice_eco.toml -j 4 --only frozen,goals,placement,macros,grid,routing,slack \
-	  --out $(CI)/slice_eco_layout
+	  --out $(CI)/slice_eco_layout > $(CI)/slice_eco_layout.log 2>&1 & slice=$$!; \
+	status=0; \
 	signoff run signoff/hbf_top_eco.toml -j 4 --only lock,design,frozen,placement,macros,grid,routing,slack \
-	  --out $(CI)/top_eco_layout
+	  --out $(CI)/top_eco_layout || status=1; \
+	wait $$slice || status=1; \
+	cat $(CI)/slice_eco_layout.log; exit $$status
 	# The top's frozen check cannot run on a final DEF equal to its start (signoff/pending), so the
 	# two DEFs are compared here.
 	cmp build/hbf_top/results/asap7/hbf_top/eco/6_final.def build/hbf_top/results/asap7/hbf_top/base/6_final.def
