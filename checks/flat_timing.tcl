@@ -17,8 +17,10 @@ puts $channel $setup_paths
 puts $channel $hold_paths
 close $channel
 
+# The first path's ends. Each end is matched on its own: in one expression with a greedy first
+# atom, Tcl takes '.*?' greedily too, and the endpoint came from the last path of the report.
 proc worst {paths} {
-  if {[regexp {Startpoint: (\S+).*?Endpoint: (\S+)} $paths -> from to]} {
+  if {[regexp {Startpoint: (\S+)} $paths -> from] && [regexp {Endpoint: (\S+)} $paths -> to]} {
     return "$from to $to"
   }
   return "no path"
