@@ -591,7 +591,8 @@ What is frozen and what may move:
 - The top keeps its netlist and placement. Its GDS is merged again with the new slice layout, and it
   is signed off again on the slice's new Liberty, power and GDS.
 - The slice keeps its placement and clock tree, except for the cells that the patch removes. Only
-  new cells are placed, with every other cell locked, and only the nets whose pins changed are routed
-  again. The repair of the new paths may size cells on them and remove buffers there.
+  new cells and cells that the repair sizes up are placed, with every other cell locked, and only the
+  nets whose pins changed are routed again. The repair of the new paths may size cells on them and
+  remove buffers there, with the cells that the flow bars barred too.
 - A rounding stage that cannot meet timing without another register would be a new design step, not
   an ECO.
