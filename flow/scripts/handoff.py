@@ -53,16 +53,18 @@ def figure(data, name, run):
 
 
 def judged_layout(data, run, level, def_path, handoff):
-    # The run must have read the final DEF that the hand-off was extracted from, and the handed-off
-    # GDS where it read one.
+    # The run must have read the final DEF that the hand-off was extracted from and the GDS beside
+    # it, equal to the handed-off GDS. An ECO's run also read its start's DEF (its frozen check) from
+    # another folder, so only the files of the final DEF's own folder count, and a DEF without the
+    # GDS beside it is not the run's layout.
     files = {"6_final.def": Path(def_path), "6_final.gds": Path(handoff) / level / f"{level}.gds"}
+    folder = Path(def_path).parent.as_posix()
     inputs = data.get("inputs", {})
     for suffix, path in files.items():
-        keys = [key for key in inputs if f"/asap7/{level}/" in key and key.endswith(suffix)]
+        keys = [key for key in inputs if f"/asap7/{level}/" in key and key.endswith(suffix)
+                and folder.endswith("/" + Path(key).parent.as_posix())]
         if not keys:
-            if suffix == "6_final.def":
-                stop(f"{run}/report.json names no final DEF of {level}")
-            continue
+            stop(f"{run}/report.json names no {suffix} of {level} in {folder}")
         if inputs[keys[0]] != hashlib.sha256(path.read_bytes()).hexdigest():
             stop(f"{run} judged another {suffix} than {path}")
 
