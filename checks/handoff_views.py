@@ -250,10 +250,12 @@ def figures(args):
     data = json.loads(Path(path).read_text())
     inputs = data.get("inputs", {})
     level = Path(gds).stem
+    # The run read the final DEF and the GDS beside it. An ECO's run also read its start's DEF (its
+    # frozen check) from another folder, so only the files of the final DEF's own folder count.
+    folder = Path(def_path).resolve().parent.as_posix()
     for suffix, file in (("6_final.def", def_path), ("6_final.gds", gds)):
-        keys = [key for key in inputs if f"/asap7/{level}/" in key and key.endswith(suffix)]
-        if not keys and suffix == "6_final.gds":
-            continue
+        keys = [key for key in inputs if f"/asap7/{level}/" in key and key.endswith(suffix)
+                and folder.endswith("/" + Path(key).parent.as_posix())]
         if not keys or not Path(file).is_file() or inputs[keys[0]] != hashlib.sha256(Path(file).read_bytes()).hexdigest():
             print(f"the run of {path} did not judge {file}")
             return 1
