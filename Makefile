@@ -6,7 +6,7 @@ TOP_VIEWS := build/hbf_top/base
 CI := build/ci
 
 .PHONY: test bench slice top early floorplan-check layout equiv checks handoff handoff-check signoff tools-check clean
-.PHONY: eco-source slice-eco top-eco eco-bench eco-bench-runs eco-bench-slice eco-bench-top eco-layout eco-layout-checks equiv-eco checks-eco handoff-eco
+.PHONY: eco-source slice-eco top-eco eco-image eco-bench eco-bench-runs eco-bench-slice eco-bench-top eco-layout eco-layout-checks equiv-eco checks-eco handoff-eco
 .PHONY: release-1-1-check release-1-1-tests
 .DEFAULT_GOAL := test
 
@@ -93,6 +93,12 @@ eco-layout: top-eco
 	# The top's frozen check cannot run on a final DEF equal to its start (signoff/pending), so the
 	# two DEFs are compared here.
 	cmp build/hbf_top/results/asap7/hbf_top/eco/6_final.def build/hbf_top/results/asap7/hbf_top/base/6_final.def
+
+# Where the ECO's cells went: added, placed again and removed cells over the start's (the picture
+# runs/slice_eco_cells.png is a copy of this file)
+eco-image: slice-eco
+	$(PYTHON_EXE) flow/scripts/eco_image.py --start build/hbf_slice/results/asap7/hbf_slice/base/6_final.def \
+	  --final build/hbf_slice/results/asap7/hbf_slice/eco/6_final.def --image build/hbf_slice/eco/eco_cells.png
 
 equiv-eco: slice-eco
 	$(MAKE) -f tools/equivalence.mk equiv-slice-eco HBF_ROOT=$(CURDIR)
