@@ -259,6 +259,36 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 7,008
+   * - rounding ECO with barred cells, slice (working build)
+     - hbf_slice
+     - 2f6c2eb
+     - ECO stage, then sign-off's frozen, goals, slack and placement checks (PARTIAL, frozen listed anew and passed on a second run)
+     - +16.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,232
+   * - release 1.2 candidate, slice, clean clone
+     - hbf_slice
+     - 7d59f27
+     - sign-off with --release, SIGNOFF PASS
+     - +16.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,232
+   * - release 1.2 candidate, top, clean clone
+     - hbf_top
+     - 7d59f27
+     - sign-off with --release, SIGNOFF FAIL: 28 passed, frozen and the size goals failed (tool: rows)
+     - +25.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,008
 
 Records
 -------
@@ -278,3 +308,4 @@ Records
 - `Top ECO: the ingest clock gate in LVT <top_eco.rst>`_
 - `Release 1.1: the top with its ECO, from a clean clone <release_1_1.rst>`_
 - `Rounding ECO: chain samples rounded half to even <eco_round_half_even.rst>`_
+- `Release 1.2 candidate: the rounding ECO from a clean clone <release_1_2.rst>`_

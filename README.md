@@ -14,28 +14,48 @@ clock trunk alone is drawn in `runs/top_clock.png`, the routed slice in `runs/sl
 
 ## Status
 
-**Release 1.2 (chain samples rounded half to even, as an ECO) is in progress and not released.** The
-ECO on release 1.1's routed slice is built by `make top-eco` from the patches in
-`eco/round_half_even` (record Rounding ECO in `runs/`). In the working build, at the commits of that
-record:
+**Release 1.2 (chain samples rounded half to even, as an ECO) has a candidate, commit 7d59f27, that
+is signed off at the slice and not at the top.** The ECO on release 1.1's routed slice is built by
+`make top-eco` from the patches in `eco/round_half_even` (records Rounding ECO and Release 1.2
+candidate in `runs/`). `make signoff` in a clean clone of commit 7d59f27, from an empty build
+folder, rebuilt release 1.1 (both final DEFs equal to its digests), built the ECO and ran:
 
-- `hbf_slice_eco`: **SIGNOFF PASS** in a plain run (29 checks passed, not `--release`), with setup
-  +19.2 ps, hold +8.2 ps, drop 0.162% and 60.2 mW. Its frozen check keeps pins, outline, placement
-  and clock tree except for 8 removed and 36 resized cells, the change's size is within the goals
-  set from the patch's cones, and the ECO'd netlist was proved equal to the patched RTL.
+- `hbf_slice_eco`: **SIGNOFF PASS with `--release`** (29 checks passed), with setup +16.4 ps, hold
+  +7.6 ps, drop 0.162% / 0.147%, 60.2 mW. Its frozen check keeps pins, outline, placement and clock
+  tree except for 8 removed and 34 resized cells, and the change's size is within the goals set from
+  the patch's cones (663 cells added, 8 removed, 290 resized, 34 moved, 2,383 nets rerouted). The
+  rounding stage's worst path went from +33.3 ps (release 1.1) to +16.4 ps. Where the ECO's cells
+  went is drawn in `runs/slice_eco_cells.png`.
 - `hbf_top_eco` (the top's database unchanged, its GDS merged with the new slice, timed on the new
-  slice views): in a plain run with `--record`, 28 checks passed, among them slack (setup +25.3 ps,
-  hold +6.4 ps), ir (1.44% VDD, 1.20% VSS, limit 2.0%), bench, mutants, equiv, rtl, lvs and power.
-  DRC and levels (the slice's passing ECO run) passed too. The verdict is SIGNOFF FAIL: the frozen
-  check could not run, because the top's final DEF equals its start byte for byte, and the goals on
-  the change's size, which that check measures, have no figures. Both stand in `signoff/pending` as
-  `tool:` rows, and a comparison of the two DEFs in `make test` stands in.
-- Own checks on the ECO'd views, each target run once on the same layouts (not as one
-  `make -C checks all`): flat timing (setup +6.6 ps, hold +2.5 ps at FF), clock tree, utilization,
-  SLVT (15.1%), bumps, power ratio (1.38), ir-slices (1.436% / 1.197%), four-state, scan shift and
-  the interface runs all passed.
-- Not run yet: the `--release` runs of both ECO configurations and the clean-clone `make signoff`
-  of release 1.2.
+  slice views): **SIGNOFF FAIL with `--release`**: 28 checks passed, among them slack (setup
+  +25.3 ps, hold +6.4 ps), ir (1.44% VDD, 1.20% VSS, limit 2.0%), DRC, LVS, bench, mutants, equiv
+  and levels (the slice's passing run), and two failed: frozen, which stops because the top's final
+  DEF equals its start byte for byte, and the goals on the change's size, which take their figures
+  from it. Both are `tool:` rows in `signoff/pending` (tried again this session; see the record), and
+  a comparison of the two DEFs in `make test` stands in. With `--release` nothing may be open, so
+  the top is not signed off.
+- Own checks on the ECO'd views (`make checks-eco`, in the same command): all passed, with flat
+  timing +2.8 ps setup at SS and +2.9 ps hold at FF (release 1.1: +12.5 and +2.3 ps; the patch
+  loads three nets of an old output-stage path, see the record), clock tree, utilization, SLVT
+  15.1%, bumps, power ratio 1.38, ir-slices 1.436% / 1.194%, four-state, scan shift and the
+  interface runs.
+- Lock: not applicable where the clone lay (no lock beside it); `--only lock` passed at both levels
+  in a clone of the same commit beside the lock.
+- Hand-off (`make handoff-eco`): it stopped in that command on a fault of the project's own script,
+  which took the ECO run's start DEF for its final layout. With the fix (commits 96a0445 and
+  d68e720) pulled into the same clone, its remaining steps built the package (58 files in its
+  manifest) and read it back: all 38 lines passed, the slack of both levels in both modes at SS and
+  FF equal to sign-off's to 0.01 ps, and the four damaged copies each failed. `make signoff` itself
+  therefore ended with exit status 2 (the top's release run and that stop).
+- CI: `make test` passed in a fresh clone of commit a4cfcb0 in 34 minutes (see Building and
+  testing).
+
+Open for release 1.2: the top's frozen check and its goals on the change's size (`tool:` rows, so
+the top has no release pass); the flat timing margin of +2.8 ps, within the limit of 0 but below the
++10 ps aimed for, from the loads that the patch adds to old nets; `make signoff` was not run again
+from a clean clone after the two hand-off fixes, so no single command has yet ended with status 0
+on release 1.2; `make -C checks cases` was not run on the ECO's views; CI takes 34 minutes against
+the aim of 30. The mutant survivors are listed in the record Release 1.2 candidate.
 
 Until release 1.2 is signed off, release 1.1 is the release, and the rest of this section and the
 table below are release 1.1's.
@@ -133,6 +153,7 @@ with their versions and the steps they run.
 make test          # what CI runs (.ci/run calls it)
 make top-eco       # release 1.1's layouts, then the rounding ECO on the slice and the top's new GDS
 make release-1-1-check  # release 1.1's final DEFs against their digests
+make eco-image     # where the ECO's cells went on the slice (runs/slice_eco_cells.png is a copy)
 make handoff       # views, activity, IR maps and timing of both levels, with a manifest, in build/handoff
 make handoff-check # every hand-off view read back in a clean session, and once damaged
 make signoff       # an empty build folder to release 1.1's layouts and the ECO, the whole release
@@ -141,15 +162,28 @@ make signoff       # an empty build folder to release 1.1's layouts and the ECO,
 make -C checks all # the project's own checks on the built layouts
 ```
 
-`make test` runs, at both levels, the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow at full size to GDS, the early sign-off on the placed DEF, the floorplan check, the
-sign-off command's placement, macro, grid, routing, slack and constraint checks on the routed
-layout, and the equivalence proof of the routed netlist against the RTL. It then builds the
-rounding ECO and runs the ECO configurations' lock, design, bench, coverage and mutant checks on the
-patched RTL, their frozen, goal, placement, macro, grid, routing, slack and constraint checks, and the
-proof of the ECO'd slice against the patched RTL. A miss fails it unless `signoff/pending` lists it.
-CI's wall time with the ECO steps is not measured yet (6,455 s at the last landing without them,
-against the aim of 30 minutes). The own checks (flat timing, clock tree, utilization, SLVT share, bumps,
+`make test` builds release 1.1 at both levels from the RTL to GDS and holds its final DEFs to the
+digests of the release 1.1 clean-clone build (`runs/release_1_1.sha256`), so that release 1.1's own
+checks, which ran in its CI and sign-off, are not repeated (`make release-1-1-tests` still runs them).
+It then builds the rounding ECO on both levels and runs, against `signoff/pending`, the ECO
+configurations' lock, design, bench, coverage and mutant checks on the patched RTL (at both levels,
+in the background beside the build), the slice's frozen, goal, placement, macro, grid, routing and
+slack checks and the top's lock, design, frozen, placement, macro, grid, routing and slack checks on
+the ECO'd layouts, a comparison of the top's final DEF with release 1.1's, and the proof of the
+ECO'd slice netlist against the patched RTL. The top's goals (three bench figures and the size of
+the change, which are `tool:` rows) and the constraint checks (half an hour at the top) are left to
+the sign-off run. A miss fails it unless `signoff/pending` lists it.
+
+CI's wall time: `make test` with an empty HOME in a fresh clone of commit a4cfcb0 took 2,065 s
+(34 min) and passed, on this machine's 15 cores, beside the own checks of the release run (the steps
+of `.ci/run` before the test command were not timed). That is over the aim of 30 minutes. In that
+run the two levels and the ECO took 19 minutes to GDS, both levels' layout checks side by side 15
+more and the proof one; beside them, the benches of the slice and the top took 21 and 26 minutes
+(their mutant runs most of it). The same target with the benches and the layout checks one after
+the other (commit f586705) took 2,724 s. The last CI run on record, with release 1.1's checks
+repeated, took 8,446 s and failed on the top's goals, which this target no longer runs.
+
+The own checks (flat timing, clock tree, utilization, SLVT share, bumps,
 power ratio, the top's drop with the slices drawn along their pins as a cross-check of sign-off's,
 four-state reset, scan shift and the interface runs that the sign-off bench leaves out) run in
 `make signoff` and `make -C checks all`, not in CI. `make -C checks cases` runs each of them once on
