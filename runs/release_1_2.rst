@@ -126,8 +126,11 @@ from a regular expression that Tcl matched greedily; ``checks/flat_timing.tcl`` 
 this run (the pass and the slack figures were not affected), and the path above is read from the
 report itself.
 
-``make -C checks cases`` was not run on the ECO's variables; the cases ran on the same scripts for
-release 1.1 (record Release 1.1).
+Afterwards, ``make -C checks cases`` with the ECO's variables ran on the same build folder (13:13 to
+13:17, the clone then at commit 52e06a8, whose ``checks/Makefile`` and check scripts differ from
+7d59f27's only in the flat-timing summary text and the hand-off read-back's fix): each of the ten cases failed its check for the stated reason, from
+flat timing with half a period of setup uncertainty (-373.2 ps) to scan shift with ``scan_in`` 0
+and 1 crossed in the slice (861 of 5,884 bits wrong).
 
 Hand-off
 --------

@@ -38,7 +38,8 @@ folder, rebuilt release 1.1 (both final DEFs equal to its digests), built the EC
   timing +2.8 ps setup at SS and +2.9 ps hold at FF (release 1.1: +12.5 and +2.3 ps; the patch
   loads three nets of an old output-stage path, see the record), clock tree, utilization, SLVT
   15.1%, bumps, power ratio 1.38, ir-slices 1.436% / 1.194%, four-state, scan shift and the
-  interface runs.
+  interface runs. `make -C checks cases` on the same build, run afterwards, showed each of the ten
+  checks failing on its bad input.
 - Lock: not applicable where the clone lay (no lock beside it); `--only lock` passed at both levels
   in a clone of the same commit beside the lock.
 - Hand-off (`make handoff-eco`): it stopped in that command on a fault of the project's own script,
@@ -54,8 +55,7 @@ Open for release 1.2: the top's frozen check and its goals on the change's size 
 the top has no release pass); the flat timing margin of +2.8 ps, within the limit of 0 but below the
 +10 ps aimed for, from the loads that the patch adds to old nets; `make signoff` was not run again
 from a clean clone after the two hand-off fixes, so no single command has yet ended with status 0
-on release 1.2; `make -C checks cases` was not run on the ECO's views; CI takes 34 minutes against
-the aim of 30. The mutant survivors are listed in the record Release 1.2 candidate.
+on release 1.2; CI takes 34 minutes against the aim of 30. The mutant survivors are listed in the record Release 1.2 candidate.
 
 Until release 1.2 is signed off, release 1.1 is the release, and the rest of this section and the
 table below are release 1.1's.
