@@ -251,6 +251,9 @@ What failed or was left
   above caught both.
 - The two survivors of the control mutants (``hbf_store``) are release 1.1's.
 - The first runs above were plain runs; the ``--release`` runs came from a clean clone later (record
-  Release 1.2 candidate). The table of the first slice run and the figures of ``runs/signoff.csv``
-  are those of the first layout; the release runs' figures lie within the record check's 2% of
-  them, and the file was not written again.
+  Release 1.2 candidate). The table of the first slice run is that of the first layout. The release
+  runs' figures lay within the record check's 2% of ``runs/signoff.csv``, which passed. Afterwards
+  ``signoff run signoff/hbf_slice_eco.toml -j 8 --record --only size,slack,power,routing`` on the
+  clean clone's build wrote six of the slice's figures anew (setup +16.431 ps, hold +7.586 ps,
+  60.224 mW, wire length, period, synthesized cells); its cell area and the top's rows stay those of
+  the first runs (6,229.7 against 6,232.4 um2; 283.36 against 283.41 mW).

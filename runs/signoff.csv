@@ -22,13 +22,13 @@ hbf_slice_eco,core_area_um2,22729.2
 hbf_slice_eco,die_area_um2,23390.9
 hbf_slice_eco,excepted_endpoints,0
 hbf_slice_eco,exceptions,1
-hbf_slice_eco,hold_slack_ns,0.00822
+hbf_slice_eco,hold_slack_ns,0.007586
 hbf_slice_eco,period_ns,0.8138
-hbf_slice_eco,power_mw,60.2107
-hbf_slice_eco,setup_slack_ns,0.019187
+hbf_slice_eco,power_mw,60.2236
+hbf_slice_eco,setup_slack_ns,0.016431
 hbf_slice_eco,synth_cells,36825
 hbf_slice_eco,timed_endpoints,33252
-hbf_slice_eco,wire_length_um,456949
+hbf_slice_eco,wire_length_um,456871
 hbf_top,bench_apply_latency_cycles,8
 hbf_top,bench_qr_group_cycles,347
 hbf_top,bench_symbol_cycles,6336
