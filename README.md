@@ -55,7 +55,8 @@ Open for release 1.2: the top's frozen check and its goals on the change's size 
 the top has no release pass); the flat timing margin of +2.8 ps, within the limit of 0 but below the
 +10 ps aimed for, from the loads that the patch adds to old nets; `make signoff` was not run again
 from a clean clone after the two hand-off fixes, so no single command has yet ended with status 0
-on release 1.2; CI takes 34 minutes against the aim of 30. The mutant survivors are listed in the record Release 1.2 candidate.
+on release 1.2; CI takes 34 minutes against the aim of 30. The mutant survivors are listed in the
+record Release 1.2 candidate.
 
 Until release 1.2 is signed off, release 1.1 is the release, and the rest of this section and the
 table below are release 1.1's.
@@ -160,6 +161,8 @@ make signoff       # an empty build folder to release 1.1's layouts and the ECO,
                    # sign-off run of each ECO configuration (--release, 10 jobs), the own checks and
                    # the hand-off on the ECO'd views
 make -C checks all # the project's own checks on the built layouts
+make checks-eco    # the same checks on the ECO'd views
+make handoff-eco   # the hand-off and its read-back on the ECO'd views
 ```
 
 `make test` builds release 1.1 at both levels from the RTL to GDS and holds its final DEFs to the
