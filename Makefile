@@ -7,7 +7,7 @@ CI := build/ci
 
 .PHONY: test bench slice top early floorplan-check layout equiv checks handoff handoff-check signoff tools-check clean
 .PHONY: eco-source slice-eco top-eco eco-image eco-bench eco-bench-runs eco-bench-slice eco-bench-top eco-layout eco-layout-checks equiv-eco checks-eco handoff-eco
-.PHONY: release-1-1-check release-1-1-tests
+.PHONY: release-1-1-check release-1-1-tests top-frozen-start
 .DEFAULT_GOAL := test
 
 # CI
@@ -62,6 +62,18 @@ slice-eco: slice eco-source
 
 top-eco: top slice-eco
 	$(MAKE) -C flow/hbf_top eco
+	$(MAKE) top-frozen-start
+
+# The start of the top's frozen check: release 1.1's final top DEF in the open OpenROAD's database,
+# the one format of the start that the check both reads and can compare with a final DEF equal to it
+# (flow/scripts/frozen_start.tcl). It is made again on each call (seconds) and written in place at the end.
+TOP_FROZEN_START := build/hbf_top/frozen_start/6_final.odb
+top-frozen-start: top
+	mkdir -p $(dir $(TOP_FROZEN_START))
+	HBF_START_DEF=build/hbf_top/results/asap7/hbf_top/base/6_final.def HBF_SLICE_LEF=$(SLICE_VIEWS)/hbf_slice.lef \
+	  HBF_START_ODB=$(TOP_FROZEN_START).new openroad -exit -no_splash -threads 4 flow/scripts/frozen_start.tcl \
+	  > $(dir $(TOP_FROZEN_START))/frozen_start.log 2>&1 || { tail -20 $(dir $(TOP_FROZEN_START))/frozen_start.log; exit 1; }
+	mv $(TOP_FROZEN_START).new $(TOP_FROZEN_START)
 
 # The ECO's bench, coverage and mutants on the patched RTL, its frozen start, layout and slack, and
 # the proof of the ECO'd slice netlist against the patched RTL
@@ -77,9 +89,8 @@ eco-bench-slice:
 eco-bench-top:
 	signoff run signoff/hbf_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI)/top_eco_bench
 
-# The top's goals are left out here: three are the bench's figures (eco-bench) and the rest the
-# frozen check's, which cannot run at the top (signoff/pending). The constraint checks (constrained,
-# half an hour at the top) run in the sign-off. The two levels' checks run side by side, the slice's
+# The top's goals are left out here: three of them are the bench's figures (eco-bench), which this
+# run does not have. The constraint checks (constrained, half an hour at the top) run in the sign-off. The two levels' checks run side by side, the slice's
 # log printed when both have ended.
 eco-layout: top-eco
 	mkdir -p $(CI)
@@ -90,9 +101,6 @@ eco-layout: top-eco
 	  --out $(CI)/top_eco_layout || status=1; \
 	wait $$slice || status=1; \
 	cat $(CI)/slice_eco_layout.log; exit $$status
-	# The top's frozen check cannot run on a final DEF equal to its start (signoff/pending), so the
-	# two DEFs are compared here.
-	cmp build/hbf_top/results/asap7/hbf_top/eco/6_final.def build/hbf_top/results/asap7/hbf_top/base/6_final.def
 
 # Where the ECO's cells went: added, placed again and removed cells over the start's (the picture
 # runs/slice_eco_cells.png is a copy of this file)
