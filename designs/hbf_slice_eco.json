@@ -59,7 +59,8 @@
       "+test=ingest",
       "+test=store",
       "+test=random +seed=1",
-      "+test=rounding"
+      "+test=rounding",
+      "+test=flip_edge"
     ],
     "instance": "dut.u_slice_0"
   },

@@ -232,8 +232,8 @@ write completes in the same cycle as the slot-starting RE arrives at the slice, 
 next slot. Precoders written before that cycle flip at this slot, group 0 included, whatever their
 offset from the slot start.
 
-The slice's store port (below) is internal to the block, so the bench sees the flip only through the
-chain samples. Seen from the ports, a precoder load whose last beat is accepted in cycle ``t`` is
+The slice's store port (below) is internal to the block, so at the block's ports the flip shows only
+in the chain samples. Seen from the ports, a precoder load whose last beat is accepted in cycle ``t`` is
 written into its slice by cycle ``t + 96``, even when the QR engine is using the same slice's store
 port. A slot start accepted at the west port in cycle ``t + 96`` or later flips it. One accepted before
 cycle ``t`` flips it at the following slot. One in between flips it at either slot, but always whole:

@@ -181,6 +181,23 @@ The frozen check does not compare a layout with an identical start, which is exa
 that leaves the top alone gives, and the goals on the change's size take their figures from it. Both
 are listed in ``signoff/pending`` as ``tool:`` rows, and ``make test`` compares the two DEFs instead.
 
+The check reads its start through the open OpenROAD, whose database schema (0.129) is older than the
+flow's (0.139), so the flow's own ``.odb`` of release 1.1 could not stand in either. Release 1.1's
+final top DEF, read by the open OpenROAD and written as its database (``make top-frozen-start``,
+``flow/scripts/frozen_start.tcl``), is a start that the check both reads and compares, and the same
+run then passed::
+
+    PASS  frozen       5 of 5 items passed, 142 s
+            pass pins: 0 changes
+            pass pin_order: 0 changes
+            pass outline: 0 changes
+            pass netlist: 0 changes
+            pass placement: 0 changes
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=0
+
+The three ``tool:`` rows left ``signoff/pending``, which is empty again, and ``make test`` runs the
+top's frozen check in place of the DEF comparison.
+
 The project's own checks ran on the ECO'd views, each target once (flat timing, clock tree,
 utilization, SLVT, bumps, power ratio, ir-slices, four-state, scan shift and the interface runs with
 the second random run), and all passed: flat setup +6.6 ps at SS and hold +2.5 ps at FF, SLVT 15.1%,

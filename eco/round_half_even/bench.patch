@@ -1,7 +1,44 @@
 --- a/tb/hbf_tb.sv
 +++ b/tb/hbf_tb.sv
-@@ -136,6 +136,22 @@
+@@ -67,6 +67,26 @@
+     .tmg_symbol  (tmg_symbol)
+   );
+ 
++  // SLICE STORE PORTS
++  // Taken at the slices' own pins, which the top's netlists keep, so that flip_edge runs on them too.
++  logic [SLICES-1:0] slice_st_req;
++  logic [SLICES-1:0] slice_st_we;
++  logic [SLICES-1:0] slice_st_gnt;
++  logic [7:0]        slice_st_addr [SLICES];
++  logic [4:0]        slice_st_beat [SLICES];
++
++  assign slice_st_req = {dut.u_slice_3.st_req, dut.u_slice_2.st_req, dut.u_slice_1.st_req, dut.u_slice_0.st_req};
++  assign slice_st_we = {dut.u_slice_3.st_we, dut.u_slice_2.st_we, dut.u_slice_1.st_we, dut.u_slice_0.st_we};
++  assign slice_st_gnt = {dut.u_slice_3.st_gnt, dut.u_slice_2.st_gnt, dut.u_slice_1.st_gnt, dut.u_slice_0.st_gnt};
++  assign slice_st_addr[0] = dut.u_slice_0.st_addr;
++  assign slice_st_addr[1] = dut.u_slice_1.st_addr;
++  assign slice_st_addr[2] = dut.u_slice_2.st_addr;
++  assign slice_st_addr[3] = dut.u_slice_3.st_addr;
++  assign slice_st_beat[0] = dut.u_slice_0.st_beat;
++  assign slice_st_beat[1] = dut.u_slice_1.st_beat;
++  assign slice_st_beat[2] = dut.u_slice_2.st_beat;
++  assign slice_st_beat[3] = dut.u_slice_3.st_beat;
++
+   // BENCH STATE
+   typedef struct {
+     longint     due;
+@@ -134,8 +154,32 @@
+   longint       res_accepted;
+   longint       codeword_beats;
    int           result_entry [SLICES][GROUPS];
++
++  // slice store ports, watched by flip_edge
++  bit           watch_writes;
++  bit           gnt_before [SLICES];
++  int           write_address [SLICES];
++  longint       write_last_beat [SLICES];
++  longint       edge_last_beat [SLICES][$];
++  longint       edge_written [SLICES][$];
    longint       settle_deadline;
  
 +  // rounding run
@@ -23,7 +60,7 @@
    // REPORTING
    function automatic void fail(string text);
      errors++;
-@@ -293,6 +309,7 @@
+@@ -293,6 +337,7 @@
    function automatic void check_east(int k);
      expect_t e;
      beat_t   seen;
@@ -31,7 +68,7 @@
      seen = chain_data[CHAIN_WORD * k +: CHAIN_WORD];
      while (east[k].size() > 0 && east[k][0].due < cycle) begin
        e = east[k].pop_front();
-@@ -309,7 +326,9 @@
+@@ -309,7 +354,9 @@
          fail($sformatf("slice %0d RE accepted in cycle %0d: chain_sel %0d chain_first %0d, expected %0d %0d",
                         k, e.accepted, chain_sel[k], chain_first[k], e.sel, e.first));
        end
@@ -41,7 +78,17 @@
        if (e.sel && cycle - e.accepted > latency_worst) begin
          latency_worst = int'(cycle - e.accepted);
        end
-@@ -466,6 +485,8 @@
+@@ -388,6 +435,9 @@
+         check_east(k);
+       end
+       check_codewords();
++      if (watch_writes) begin
++        for (int k = 0; k < SLICES; k++) watch_store_port(k);
++      end
+     end
+ 
+     // sources move on when their offer was taken, in reset too
+@@ -466,6 +516,8 @@
          virus_symbols[k] = virus_symbol_word(offered_res[k] / RES_PER_GROUP % 2 == 1);
        end
        sym_data[SYM_WORD * k +: SYM_WORD] = virus_symbols[k];
@@ -50,7 +97,106 @@
      end else begin
        sym_data[SYM_WORD * k +: SYM_WORD] = random_symbols(data_rng[k]);
      end
-@@ -1991,6 +2012,313 @@
+@@ -1109,6 +1161,98 @@
+     if (latency_worst != LAST_BEAT) fail($sformatf("apply latency %0d cycles", latency_worst));
+   endtask
+ 
++  // TEST: FLIP EDGE
++  // A precoder word is written in the cycle before the slice raises st_gnt again. It flips at a slot
++  // whose starting RE reaches the slice port after that cycle, and at no earlier one. That RE reaches
++  // the slice port one cycle after the top port took it, and the model keeps the top port's cycle as
++  // the slot start, so the written cycle itself becomes both bounds of the group's model entry.
++  function automatic void watch_store_port(int k);
++    hbf_group_model group;
++    int     index;
++    longint written;
++    if (slice_st_req[k] && slice_st_we[k] && slice_st_beat[k] == 5'd0) begin
++      write_address[k] = int'(slice_st_addr[k]);
++    end
++    if (slice_st_req[k] && slice_st_we[k] && slice_st_beat[k] == 5'(ST_BEATS - 1)) begin
++      write_last_beat[k] = cycle;
++    end
++    if (slice_st_gnt[k] && !gnt_before[k] && write_last_beat[k] >= 0 && write_address[k] >= 128) begin
++      written = cycle - 1;
++      group = model.groups[k][write_address[k] - 128];
++      index = group.last_index();
++      if (written > group.earliest[index] + LOAD_DELAY) begin
++        fail($sformatf("slice %0d group %0d written %0d cycles after its last beat", k, write_address[k] - 128,
++                       written - group.earliest[index]));
++      end
++      group.earliest[index] = written;
++      group.latest[index] = written;
++      edge_last_beat[k].push_back(write_last_beat[k]);
++      edge_written[k].push_back(written);
++      write_last_beat[k] = -1;
++    end
++    gnt_before[k] = slice_st_gnt[k];
++  endfunction
++
++  task automatic test_flip_edge();
++    localparam int FIRST_OFFSET = -36;        // last stream beat from the slot start at the top port
++    localparam int OFFSETS = 18;
++    localparam int COVER_FROM = -3;           // last beat at the slice port from the RE's arrival there
++    localparam int COVER_TO = -1;
++    int     slots;
++    int     stagger;
++    int     group_number;
++    longint arrival;
++    longint offset;
++    bit     covered [int];
++    int     missing;
++
++    slots = OFFSETS + 3;
++    stagger = SYMBOL_CYCLES / SLICES;
++    max_cycles = longint'(slots + 3) * SYMBOL_CYCLES + 20000;
++    bring_up(4'hf, {4{4'd7}});
++    for (int k = 0; k < SLICES; k++) begin
++      write_last_beat[k] = -1;
++      gnt_before[k] = 1;
++      add_symbols(k, slots, 1, DATA_RANDOM, k * stagger);
++    end
++    for (int k = 0; k < SLICES; k++) begin
++      wait_slot(k, 1);
++    end
++    watch_writes = 1;
++
++    // one load a slot and slice, one cycle later at each slot
++    for (int n = 2; n < OFFSETS + 2; n++) begin
++      for (int k = 0; k < SLICES; k++) begin
++        group_number = 2 + (n * SLICES + k) % (GROUPS - 6);
++        void'(send_ending(load_packet(k, group_number, random_word(rng, 2048)),
++                          planned_slot(k, n) + FIRST_OFFSET + (n - 2)));
++      end
++    end
++    for (int k = 0; k < SLICES; k++) begin
++      wait_slot(k, slots);
++    end
++    step(GROUP_CYCLES * 2);
++    finish_test();
++
++    // the sweep must hold a word in the store across the arrival of the slot start
++    for (int k = 0; k < SLICES; k++) begin
++      covered.delete();
++      for (int m = 0; m < edge_last_beat[k].size(); m++) begin
++        arrival = slot_time(k, m + 2) + 1;
++        offset = edge_last_beat[k][m] - arrival;
++        covered[int'(offset)] = 1;
++        if (offset >= COVER_FROM && offset <= COVER_TO) begin
++          $display("flip_edge: slice %0d last beat at %0d, written at %0d from the slot start's arrival", k,
++                   offset, edge_written[k][m] - arrival);
++        end
++      end
++      missing = 0;
++      for (int o = COVER_FROM; o <= COVER_TO; o++) if (!covered.exists(o)) missing++;
++      if (edge_written[k].size() != OFFSETS) fail($sformatf("slice %0d: %0d of %0d loads seen at the store port", k, edge_written[k].size(), OFFSETS));
++      if (missing > 0) fail($sformatf("slice %0d: %0d last-beat offsets from %0d to %0d not reached", k, missing, COVER_FROM, COVER_TO));
++    end
++  endtask
++
+   // TEST: CONFIG
+   // Cycle of a write at the given cycle offset from the cadence of slice k, at or after the cycle.
+   function automatic longint at_offset(longint at, int k, int offset);
+@@ -1991,6 +2135,313 @@
      finish_test();
    endtask
  
@@ -364,20 +510,22 @@
    // MAIN
    initial begin
      period_ns = 0.8138;
-@@ -2030,6 +2358,8 @@
+@@ -2030,6 +2481,9 @@
      codeword_beats = 0;
      settle_deadline = 0;
      reset_start = 0;
++    watch_writes = 0;
 +    tally_rounding = 0;
 +    rounding_symbol_count = 0;
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      rng = new(longint'(seed));
      stream_rng = new(longint'(seed) + 1000);
-@@ -2075,6 +2405,7 @@
+@@ -2075,6 +2529,8 @@
        "overtake":  test_overtake();
        "prefetch":  test_prefetch();
        "random":    test_random();
 +      "rounding":  test_rounding();
++      "flip_edge": test_flip_edge();
        default:     fail($sformatf("no test named %s", test_name));
      endcase
      report();
