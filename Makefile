@@ -7,7 +7,7 @@ CI := build/ci
 
 .PHONY: test bench slice top early floorplan-check layout equiv checks handoff handoff-check signoff tools-check clean
 .PHONY: eco-source slice-eco top-eco eco-image eco-bench eco-bench-runs eco-bench-slice eco-bench-top eco-layout eco-layout-checks equiv-eco checks-eco handoff-eco
-.PHONY: release-1-1-check release-1-1-tests top-frozen-start
+.PHONY: release-1-1-check release-1-1-tests top-frozen-start mutant-proofs
 .DEFAULT_GOAL := test
 
 # CI
@@ -108,6 +108,10 @@ eco-image: slice-eco
 	$(PYTHON_EXE) flow/scripts/eco_image.py --start build/hbf_slice/results/asap7/hbf_slice/base/6_final.def \
 	  --final build/hbf_slice/results/asap7/hbf_slice/eco/6_final.def --image build/hbf_slice/eco/eco_cells.png
 
+# The proofs that five of the sign-off's surviving mutants change no output under the port rules
+mutant-proofs: eco-source
+	$(MAKE) -C formal/mutants all case
+
 equiv-eco: slice-eco
 	$(MAKE) -f tools/equivalence.mk equiv-slice-eco HBF_ROOT=$(CURDIR)
 
@@ -155,7 +159,8 @@ handoff-check:
 ECO_CHECKS := VARIANT=eco START_VARIANT=base TOP_DESIGN=hbf_top_eco SLICE_SYNTH=$(CURDIR)/build/hbf_slice/eco_synth/hbf_slice.v \
   IR_SLICE_RUN=$(CURDIR)/build/signoff/hbf_slice_eco IR_TOP_RUN=$(CURDIR)/build/signoff/hbf_top_eco \
   BUMP_CONFIG=signoff/hbf_top_eco.toml BUILD=$(CURDIR)/build/checks_eco \
-  INTERFACE_TESTS="overtake prefetch disable_slot random:+seed=2"
+  INTERFACE_TESTS="overtake prefetch disable_slot random:+seed=2 flip_edge" \
+  INTERFACE_FILES=$(CURDIR)/checks/slice_store_ports.sv
 ECO_HANDOFF := VARIANT=eco TOP_DESIGN=hbf_top_eco SLICE_RUN=$(CURDIR)/build/signoff/hbf_slice_eco \
   TOP_RUN=$(CURDIR)/build/signoff/hbf_top_eco POWER_RUN=$(CURDIR)/build/checks_eco/power \
   FLAT_TIMING=$(CURDIR)/build/checks_eco/flat_timing
@@ -170,8 +175,8 @@ handoff-eco: top-eco
 # SIGN-OFF
 # Release 1.2: every level from an empty build folder to GDS and its views, release 1.1's layouts
 # held to their digests, the ECO on both levels, the whole sign-off run of each ECO configuration,
-# slice first, the project's own checks and the hand-off with its read-back on the ECO'd views. Each
-# of the four runs even when one before it fails (the hand-off reports the checks' figures too), and
+# slice first, the project's own checks and the hand-off with its read-back on the ECO'd views, and
+# the mutant proofs. Each of the five runs even when one before it fails (the hand-off reports the checks' figures too), and
 # any failure fails the command. The runs are the release runs by default (nothing may be open);
 # SIGNOFF_FLAGS= runs them plainly, and SIGNOFF_JOBS pins the number of the command's parallel jobs.
 SIGNOFF_JOBS ?= 10
@@ -185,6 +190,7 @@ signoff:
 	signoff run signoff/hbf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks-eco || status=1; \
 	$(MAKE) handoff-eco || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
 	exit $$status
 
 tools-check:

@@ -241,12 +241,24 @@ power-ratio: $(POWER)/sustained.power $(POWER)/virus.power
 # rounding run in place of the second random run, which runs here instead.
 INTERFACE_TESTS ?= overtake prefetch disable_slot
 
+# Files added to the bench for these runs. The ECO's flip_edge run needs the slices' store ports
+# (slice_store_ports.sv), which the sign-off bench may not reach.
+INTERFACE := $(BUILD)/interface
+INTERFACE_FILES ?=
+INTERFACE_LIST ?= $(INTERFACE)/rtl.f
+
+$(INTERFACE)/rtl.f: $(POWER)/rtl.f $(INTERFACE_FILES)
+	mkdir -p $(INTERFACE)
+	cp $< $@.new
+	$(foreach file,$(INTERFACE_FILES),echo $(abspath $(file)) >> $@.new;)
+	$(call replace_if_changed,$@)
+
 .PHONY: interface
-interface: $(POWER)/rtl.f
+interface: $(INTERFACE_LIST)
 	@cd $(ROOT); failed=0; \
 	for test in $(INTERFACE_TESTS); do \
-	  $(RUN) "interface $$test" 600 $(BUILD)/interface/$$test.log BENCH -- \
-	    $(call simulate,$(POWER)/rtl.f,hbf_tb,+test=$$(tr ':' ' ' <<< $$test) +period_ns=$(PERIOD_NS)) || failed=1; \
+	  $(RUN) "interface $$test" 600 $(INTERFACE)/$$test.log BENCH -- \
+	    $(call simulate,$(INTERFACE_LIST),hbf_tb,+test=$$(tr ':' ' ' <<< $$test) +period_ns=$(PERIOD_NS)) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -376,7 +388,19 @@ $(CASE_BUILD)/slice_crossed.v: $(SLICE)/6_final.v
 	sed -e 's/\.A(scan_in\[0\])/.A(CROSSED)/' -e 's/\.A(scan_in\[1\])/.A(scan_in[0])/' -e 's/\.A(CROSSED)/.A(scan_in[1])/' $< > $@
 	! cmp -s $< $@
 
-cases: $(CASE_BUILD)/slice_crossed.v
+# The store's hold term taken out, so that a precoder written as the slot-starting RE reaches the
+# slice flips a slot early. Only the ECO's bench has the flip_edge run that must see it.
+STORE_RTL := $(ROOT)/$(filter %/hbf_store.sv,$(TOP_RTL))
+FLIP_EDGE_CASE := $(if $(filter flip_edge,$(INTERFACE_TESTS)),$(CASE_BUILD)/no_hold/rtl.f)
+
+$(CASE_BUILD)/no_hold/rtl.f: $(INTERFACE)/rtl.f $(STORE_RTL)
+	mkdir -p $(dir $@)
+	sed 's/assign access_free = ~fetch_read & ~store_hold;/assign access_free = ~fetch_read;/' $(STORE_RTL) > $(dir $@)hbf_store.sv
+	! cmp -s $(STORE_RTL) $(dir $@)hbf_store.sv
+	sed 's|^.*/hbf_store\.sv$$|$(abspath $(dir $@))/hbf_store.sv|' $< > $@
+	test $$(grep -c '$(abspath $(dir $@))/hbf_store.sv' $@) -eq 1
+
+cases: $(CASE_BUILD)/slice_crossed.v $(FLIP_EDGE_CASE)
 	@cd $(ROOT); failed=0; \
 	$(call expect_failure,flat-timing with half a period of setup uncertainty,$(MAKE) -s -C checks flat-timing BUILD=$(CASE_BUILD)/flat_timing EXTRA_SDC=$(CASES)/tight_setup.sdc,setup WNS -); \
 	$(call expect_failure,flat-timing of a variant that was never routed,$(MAKE) -s -C checks flat-timing VARIANT=unrouted BUILD=$(CASE_BUILD)/unrouted,not routed yet); \
@@ -386,6 +410,7 @@ cases: $(CASE_BUILD)/slice_crossed.v
 	$(call expect_failure,bumps with a VDD source on a VSS bump,$(MAKE) -s -C checks bumps BUILD=$(CASE_BUILD)/bumps BUMP_CONFIG=$(CASES)/bumps_wrong_net.toml,a VSS bump); \
 	$(call expect_failure,power-ratio with a weak virus,python3 checks/power_ratio.py $(CASES)/power_sustained.power $(CASES)/power_virus_low.power,FAIL power-ratio: virus); \
 	$(call expect_failure,interface with a test that the bench lacks,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/interface INTERFACE_TESTS=unknown,BENCH FAIL); \
+	$(if $(FLIP_EDGE_CASE),$(call expect_failure,interface flip_edge with the store's hold term taken out,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/no_hold INTERFACE_TESTS=flip_edge INTERFACE_LIST=$(FLIP_EDGE_CASE),BENCH FAIL [0-9][0-9]);) \
 	$(call expect_failure,four-state with reset held one cycle,$(MAKE) -s -C checks four-state BUILD=$(CASE_BUILD)/four_state FOUR_STATE_ARGS=+reset_cycles=1,FOUR-STATE FAIL top); \
 	$(call expect_failure,scan-shift with scan_in 0 and 1 crossed in the slice,$(MAKE) -s -C checks scan-shift BUILD=$(CASE_BUILD)/scan_shift SLICE_SCAN_NETLIST=$(CASE_BUILD)/slice_crossed.v,SCAN FAIL chain 0); \
 	exit $$failed

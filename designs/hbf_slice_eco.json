@@ -59,8 +59,7 @@
       "+test=ingest",
       "+test=store",
       "+test=random +seed=1",
-      "+test=rounding",
-      "+test=flip_edge"
+      "+test=rounding"
     ],
     "instance": "dut.u_slice_0"
   },

@@ -1,33 +1,22 @@
 --- a/tb/hbf_tb.sv
 +++ b/tb/hbf_tb.sv
-@@ -67,6 +67,26 @@
+@@ -67,6 +67,15 @@
      .tmg_symbol  (tmg_symbol)
    );
  
 +  // SLICE STORE PORTS
-+  // Taken at the slices' own pins, which the top's netlists keep, so that flip_edge runs on them too.
++  // Driven from the slices' pins by checks/slice_store_ports.sv in the own interface check. The sign-off
++  // bench reaches nothing inside the design, so flip_edge is not one of its runs.
 +  logic [SLICES-1:0] slice_st_req;
 +  logic [SLICES-1:0] slice_st_we;
 +  logic [SLICES-1:0] slice_st_gnt;
 +  logic [7:0]        slice_st_addr [SLICES];
 +  logic [4:0]        slice_st_beat [SLICES];
 +
-+  assign slice_st_req = {dut.u_slice_3.st_req, dut.u_slice_2.st_req, dut.u_slice_1.st_req, dut.u_slice_0.st_req};
-+  assign slice_st_we = {dut.u_slice_3.st_we, dut.u_slice_2.st_we, dut.u_slice_1.st_we, dut.u_slice_0.st_we};
-+  assign slice_st_gnt = {dut.u_slice_3.st_gnt, dut.u_slice_2.st_gnt, dut.u_slice_1.st_gnt, dut.u_slice_0.st_gnt};
-+  assign slice_st_addr[0] = dut.u_slice_0.st_addr;
-+  assign slice_st_addr[1] = dut.u_slice_1.st_addr;
-+  assign slice_st_addr[2] = dut.u_slice_2.st_addr;
-+  assign slice_st_addr[3] = dut.u_slice_3.st_addr;
-+  assign slice_st_beat[0] = dut.u_slice_0.st_beat;
-+  assign slice_st_beat[1] = dut.u_slice_1.st_beat;
-+  assign slice_st_beat[2] = dut.u_slice_2.st_beat;
-+  assign slice_st_beat[3] = dut.u_slice_3.st_beat;
-+
    // BENCH STATE
    typedef struct {
      longint     due;
-@@ -134,8 +154,32 @@
+@@ -134,8 +143,32 @@
    longint       res_accepted;
    longint       codeword_beats;
    int           result_entry [SLICES][GROUPS];
@@ -60,7 +49,7 @@
    // REPORTING
    function automatic void fail(string text);
      errors++;
-@@ -293,6 +337,7 @@
+@@ -293,6 +326,7 @@
    function automatic void check_east(int k);
      expect_t e;
      beat_t   seen;
@@ -68,7 +57,7 @@
      seen = chain_data[CHAIN_WORD * k +: CHAIN_WORD];
      while (east[k].size() > 0 && east[k][0].due < cycle) begin
        e = east[k].pop_front();
-@@ -309,7 +354,9 @@
+@@ -309,7 +343,9 @@
          fail($sformatf("slice %0d RE accepted in cycle %0d: chain_sel %0d chain_first %0d, expected %0d %0d",
                         k, e.accepted, chain_sel[k], chain_first[k], e.sel, e.first));
        end
@@ -78,7 +67,7 @@
        if (e.sel && cycle - e.accepted > latency_worst) begin
          latency_worst = int'(cycle - e.accepted);
        end
-@@ -388,6 +435,9 @@
+@@ -388,6 +424,9 @@
          check_east(k);
        end
        check_codewords();
@@ -88,7 +77,7 @@
      end
  
      // sources move on when their offer was taken, in reset too
-@@ -466,6 +516,8 @@
+@@ -466,6 +505,8 @@
          virus_symbols[k] = virus_symbol_word(offered_res[k] / RES_PER_GROUP % 2 == 1);
        end
        sym_data[SYM_WORD * k +: SYM_WORD] = virus_symbols[k];
@@ -97,7 +86,7 @@
      end else begin
        sym_data[SYM_WORD * k +: SYM_WORD] = random_symbols(data_rng[k]);
      end
-@@ -1109,6 +1161,98 @@
+@@ -1109,6 +1150,98 @@
      if (latency_worst != LAST_BEAT) fail($sformatf("apply latency %0d cycles", latency_worst));
    endtask
  
@@ -196,7 +185,7 @@
    // TEST: CONFIG
    // Cycle of a write at the given cycle offset from the cadence of slice k, at or after the cycle.
    function automatic longint at_offset(longint at, int k, int offset);
-@@ -1991,6 +2135,313 @@
+@@ -1991,6 +2124,313 @@
      finish_test();
    endtask
  
@@ -510,7 +499,7 @@
    // MAIN
    initial begin
      period_ns = 0.8138;
-@@ -2030,6 +2481,9 @@
+@@ -2030,6 +2470,9 @@
      codeword_beats = 0;
      settle_deadline = 0;
      reset_start = 0;
@@ -520,7 +509,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      rng = new(longint'(seed));
      stream_rng = new(longint'(seed) + 1000);
-@@ -2075,6 +2529,8 @@
+@@ -2075,6 +2518,8 @@
        "overtake":  test_overtake();
        "prefetch":  test_prefetch();
        "random":    test_random();
