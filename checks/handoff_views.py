@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -251,8 +252,10 @@ def figures(args):
     inputs = data.get("inputs", {})
     level = Path(gds).stem
     # The run read the final DEF and the GDS beside it. An ECO's run also read its start's DEF (its
-    # frozen check) from another folder, so only the files of the final DEF's own folder count.
-    folder = Path(def_path).resolve().parent.as_posix()
+    # frozen check) from another folder, so only the files of the final DEF's own folder count. The
+    # run names them under the project's build folder, which may be a link: the path is made absolute
+    # without following links.
+    folder = Path(os.path.abspath(def_path)).parent.as_posix()
     for suffix, file in (("6_final.def", def_path), ("6_final.gds", gds)):
         keys = [key for key in inputs if f"/asap7/{level}/" in key and key.endswith(suffix)
                 and folder.endswith("/" + Path(key).parent.as_posix())]
