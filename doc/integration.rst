@@ -293,12 +293,9 @@ Rounding ECO). For the integrator:
   unchanged. A receiver that models the chain samples bit-exactly needs the new rule.
 - The QR engine and the precoders are unchanged.
 
-Release 1.2 is not released yet. Its candidate, commit 7d59f27, went through ``make signoff`` from a
-clean clone (record Release 1.2 candidate): the ECO'd slice signed off with ``--release``, the own
-checks passed on the new views and the hand-off was built and read back, but the top's release run
-failed on its frozen check and the goals on the change's size, which cannot judge a top whose
-layout the ECO leaves as it was (README Status). Until the top is signed off, release 1.1 is the
-package to integrate. The new slice meets the clock by less at the top than release 1.1's did: the
+Release 1.2 is commit 8f01456. ``make signoff`` in a clean clone of it signed off both levels with
+``--release``, passed every own check on the new views and built the hand-off package from them
+(record Release 1.2). The new slice meets the clock by less at the top than release 1.1's did: the
 top's min_period check on the slice's views and the flat timing both read +2.8 ps (+12.5 ps flat in
 release 1.1), where the slice's own sign-off reads +16.4 ps.
 

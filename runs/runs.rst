@@ -289,6 +289,26 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 7,008
+   * - release 1.2, slice, clean clone
+     - hbf_slice
+     - 8f01456
+     - sign-off with --release, SIGNOFF PASS (30 passed, lock included)
+     - +16.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,232
+   * - release 1.2, top, clean clone
+     - hbf_top
+     - 8f01456
+     - sign-off with --release, SIGNOFF PASS (31 passed, frozen and the size goals included)
+     - +25.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,008
 
 Records
 -------
@@ -309,3 +329,4 @@ Records
 - `Release 1.1: the top with its ECO, from a clean clone <release_1_1.rst>`_
 - `Rounding ECO: chain samples rounded half to even <eco_round_half_even.rst>`_
 - `Release 1.2 candidate: the rounding ECO from a clean clone <release_1_2.rst>`_
+- `Release 1.2: the rounding ECO signed off from a clean clone <release_1_2_signoff.rst>`_
