@@ -165,3 +165,11 @@ What failed or went unchecked
 - The flat timing margin and the top's min_period check stay at +2.8 ps on the flow's extraction of
   the slice (record Release 1.2 candidate), below the +10 ps aimed for in sign-off's extraction,
   where the slice reads +16.4 ps.
+- CI has not run on the commits after 66ac613. ``make test`` with an empty HOME in a fresh clone of
+  43386ce passed on this machine in 1,801 s (17:35 to 18:05, beside the own checks and hand-off of
+  the release run), with release 1.1's digests matched, the top's frozen check passing on its new
+  start and the proof of the ECO'd slice netlist (exit 0).
+- ``make -C checks interface cases`` with the ECO's variables in the release clone, after the
+  later commits were pulled into it (18:06 to 18:10), passed the five interface runs, ``flip_edge``
+  among them, and each of the eleven cases failed its check for the stated reason, the new one with
+  ``BENCH FAIL 384 errors``.

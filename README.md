@@ -59,8 +59,9 @@ read-back's fault, fixed after it); the flat timing margin and the top's min_per
 ps on the flow's extraction of the slice, below the +10 ps aimed for (sign-off's extraction gives
 the slice +16.4 ps), from the loads that the patch adds to old nets (record Release 1.2 candidate);
 sign-off still counts mutant 110 as a survivor, since its bench cannot watch the store port; CI has
-not yet run on the commits after 66ac613 (whose CI run passed in 26 minutes). SRAM timing and power
-rest on the kit's typical-only SRAM views and the specification's per-macro estimates.
+not yet run on the commits after 66ac613, whose CI run passed in 26 minutes (a fresh clone of
+43386ce passed `make test` here in 30.0 minutes beside other runs). SRAM timing and power rest on
+the kit's typical-only SRAM views and the specification's per-macro estimates.
 
 The rest of this section is release 1.1's, which stays the package for an integrator who has not
 moved to 1.2. The table below gives release 1.2's figures.
@@ -185,9 +186,10 @@ the ECO'd layouts, and the proof of the ECO'd slice netlist against the patched 
 hour at the top) are left to the sign-off run. A miss fails it unless `signoff/pending` lists it.
 
 CI's wall time: the CI run of commit 66ac613 passed in 1,567 s (26 min), within the aim of 30
-minutes. Before it, `make test` in a fresh clone of commit a4cfcb0 on this machine took 2,065 s
-beside other runs. Since 66ac613, `make test` also writes the top's frozen start (seconds) and runs
-the top's frozen check in place of the DEF comparison; CI has not run on these commits yet.
+minutes. Since then `make test` also writes the top's frozen start (seconds) and runs the top's
+frozen check in place of the DEF comparison. `make test` with an empty HOME in a fresh clone of
+commit 43386ce on this machine passed in 1,801 s (30.0 min), beside the release run's own checks
+and hand-off; CI itself has not run on the commits after 66ac613 yet.
 
 The own checks (flat timing, clock tree, utilization, SLVT share, bumps,
 power ratio, the top's drop with the slices drawn along their pins as a cross-check of sign-off's,
