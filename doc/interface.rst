@@ -113,10 +113,10 @@ interrupted packet, or send a one-beat packet (a register write to an unused add
 its first real packet after a reset.
 
 ``chs_tready`` is low during reset. It also goes low while the ingest transfers a record or precoder
-to a slice, and in a cycle in which a codebook or schedule write would meet the beam controller's
-read (see below). The source may hold ``chs_tvalid`` and its data for any number of cycles. While
-the slice's store port is free, a record or precoder packet holds ``chs_tready`` low for 32 cycles
-after its last beat, so back-to-back packets of four beats are taken at most 36 cycles apart.
+to a slice, and in a cycle in which a codebook write would meet the beam controller's read (see
+below). The source may hold ``chs_tvalid`` and its data for any number of cycles. While
+the slice's store port is free, a record or precoder packet holds ``chs_tready`` low for at most 32
+cycles after its last beat, so back-to-back packets of four beats are taken at most 36 cycles apart.
 
 Registers
 ---------
@@ -131,8 +131,9 @@ address    name         reset   bits
 
 A register write whose header is accepted in cycle ``t`` is seen by the slices from cycle ``t + 8``.
 Enable and shift are shadowed in each slice and take effect with the next honoured ``sym_first`` (see
-below). A ``sym_first`` accepted at the west port in cycle ``t + 8`` or later sees the new value; one
-accepted earlier may see the old or the new value. No RE ever mixes two settings.
+below). A ``sym_first`` accepted at the west port in cycle ``t + 8`` or later sees the new value. One
+accepted in cycles ``t + 1`` to ``t + 7`` may see the old or the new value, and one accepted in cycle
+``t`` or earlier sees the old value. No RE ever mixes two settings.
 
 Layer symbols and chain samples
 -------------------------------
@@ -153,12 +154,14 @@ new ``sym_first`` goes on as an unmarked symbol: the count restarts at 0, no set
 slot starts.
 
 After reset, and after the enable bit of a slice goes from 0 to 1, the slice accepts REs and discards
-them, with no output, until one carries ``sym_first``. That RE is honoured. When an honoured
+them, with no output, until one carries ``sym_first``. That RE is honoured. An enable written 0 and
+then 1 again before the next honoured ``sym_first`` has no effect. When an honoured
 ``sym_first`` loads an enable of 0, its RE is discarded and ``sym_ready`` stays low until the enable
 bit is 1 again. At ``COLUMNS = 4`` the slice cannot see that RE in time to hold back its next
 ``sym_ready``, so ``sym_ready`` is high once more, two cycles after the disabling RE was accepted, and
-an RE taken then is discarded as well. A disable therefore lets the current symbol finish. The first ``sym_ready`` after
-reset or after an enable may come a few cycles late, while the slice fetches its group 0 precoder.
+an RE taken then is discarded as well. A disable therefore lets the current symbol finish. The first
+``sym_ready`` after reset or after an enable may come late, while the slice fetches its group 0
+precoder. After an enable whose header is accepted in cycle ``t`` it comes by cycle ``t + 8 + PHASES``.
 
 For every processed RE the slice computes, for each chain ``i``,
 
@@ -212,8 +215,8 @@ chains 4 to 7. For an RE accepted in cycle ``t`` the last beat leaves in cycle `
 the first ``PHASES / 2`` cycles before it (cycles ``t + 7`` and ``t + 8`` at ``COLUMNS = 4``). The
 apply latency is therefore 8 cycles at ``COLUMNS = 4`` and 10 at ``COLUMNS = 2``, the same in every
 slice. ``chain_first`` is high on the first beat of an RE that was honoured with ``sym_first``.
-``chain_valid`` is low in every other cycle, and ``chain_data`` is then 0. The east port has no
-ready signal.
+``chain_valid`` is low in every other cycle, and ``chain_first``, ``chain_sel`` and ``chain_data`` are
+then 0. The east port has no ready signal.
 
 Precoder banks and the flip
 ---------------------------
@@ -250,18 +253,24 @@ replace a loaded precoder. A record that arrives while a job on its group runs s
 again and is processed after that job.
 
 The engine runs one job at a time. It picks the next fresh record in round-robin order over slices
-(slice 0 to 3) and, within a slice, over groups from the one after the last served. The order is not
-otherwise guaranteed, so the bench checks only that every group ends on the precoder of its newest
-record or load. A job's precoder is written to the slice's next bank like a precoder load. With
-records always waiting, jobs complete at most 581 cycles apart on average.
+(slice 0 to 3) and, within a slice, over groups. The search in a slice steps one group a cycle from the
+group after the last served, so it can reach a record up to 66 cycles after the record is written, and
+every record that becomes fresh before the pick takes part. The order is not otherwise guaranteed, so
+the bench checks only that every group ends on the precoder of its newest record or load. A job's
+precoder is written to the slice's next bank like a precoder load. With records always waiting, jobs
+complete at most 581 cycles apart on average. With the engine idle, the precoder of a record whose last
+beat is accepted in cycle ``t`` flips at a slot start accepted in cycle ``t + 600`` or later.
 
-The job computes ``W = conj(Q R^-H)`` for the record ``H`` (8 by 4), so that ``H^T W`` is a real
-positive multiple of the identity for a full-rank record. The arithmetic is exact integer arithmetic
-with the rounding ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)`` for ``s`` of 1 or more and
-``rnd(x, 0) = x``, which rounds half up (unlike the chain samples, see Layer symbols and chain
-samples), and ``satN``, which clips to the ``N``-bit signed range.
-``conj`` negates Q, and products of complex values are formed exactly before they are rounded, each
-part on its own.
+The job computes ``W = conj(Q R^-H)`` for the record ``H`` (8 by 4), which for a full-rank record makes
+``H^T W`` a real positive multiple of the identity, up to rounding. Because ``R`` is rounded at the
+record's own scale, ``H^T W`` is within about 0.3% of a multiple of the identity for records that use
+the full 12-bit range, and the error grows as the record shrinks (about 2% at a largest element of 256
+and 30% at 16). The source should therefore scale each record to the full range.
+
+The arithmetic is exact integer arithmetic with the rounding ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)``
+for ``s`` of 1 or more and ``rnd(x, 0) = x``, which rounds half up (unlike the chain samples, see Layer
+symbols and chain samples), and ``satN``, which clips to the ``N``-bit signed range. ``conj`` negates
+Q, and products of complex values are formed exactly before they are rounded, each part on its own.
 
 .. code-block:: text
 
@@ -341,11 +350,12 @@ chain_valid, chain_first, chain_sel   0, with chain_data 0
 cw_valid, cw_addr, cw_data            0
 ====================================  ===========================================================
 
-Every port takes transfers again within 32 cycles after ``rst_n`` rises. After reset every group of
-every slice is invalid, with no pending precoder and no fresh record, the registers hold their reset
-values, the schedule position is 0, and the contents of codebooks, schedules and store SRAMs are
-unknown until written. The ingest discards up to the first ``chs_tlast`` and each slice discards REs up
-to the first ``sym_first``, as above.
+Every port takes transfers again within 32 cycles after ``rst_n`` rises. The timing inputs have no
+handshake, and ``tmg_symbol`` and ``tmg_slot`` are ignored in the first 3 cycles after ``rst_n`` rises.
+After reset every group of every slice is invalid, with no pending precoder and no fresh record, the
+registers hold their reset values, the schedule position is 0, and the contents of codebooks, schedules
+and store SRAMs are unknown until written. The ingest discards up to the first ``chs_tlast`` and each
+slice discards REs up to the first ``sym_first``, as above.
 
 Slice ports
 -----------
@@ -429,9 +439,8 @@ the testbench, named by its plusarg (``+test=flip``).
      - ``ingest`` takes back-to-back loads no further apart than Channel stream allows, and
        ``backlog`` queues loads behind the QR engine's bursts on the same slice.
    * - A shift write and an honoured ``sym_first``
-     - With the write's header accepted in cycle ``t``, a ``sym_first`` from cycle ``t + 8`` on sees
-       the new value and an earlier one either value, and every RE uses exactly one setting (see
-       Registers).
+     - Each ``sym_first`` sees the old or the new value as Registers gives, and every RE uses exactly
+       one setting.
      - ``config`` writes the shift at every cycle offset of an RE, once 8 cycles and once 7 cycles
        before a ``sym_first``, and each beat must match one setting.
    * - An enable write less than 8 cycles before an honoured ``sym_first``
