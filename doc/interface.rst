@@ -87,15 +87,15 @@ bits            field
 [255:48]        ignored
 ==============  ===========================================================
 
-=====  ===============  =============  ======================================  ===========
-type   packet           payload beats  index                                   destination
-=====  ===============  =============  ======================================  ===========
-1      channel record   3              group, 0 to 65                          record region of the slice
-2      precoder load    3              group, 0 to 65                          next bank of the slice
-3      codebook entry   1              beam, 0 to 255                          codebook of the polarization
-4      beam schedule    1              entry, 0 to 13                          schedule of the polarization
-5      register write   0              register address                        configuration register
-=====  ===============  =============  ======================================  ===========
+=====  ===============  =============  ============================================  ===========
+type   packet           payload beats  index                                         destination
+=====  ===============  =============  ============================================  ===========
+1      channel record   3              group, 0 to 65 (0 to 32 at ``COLUMNS = 2``)   record region of the slice
+2      precoder load    3              group, 0 to 65 (0 to 32 at ``COLUMNS = 2``)   next bank of the slice
+3      codebook entry   1              beam, 0 to 255                                codebook of the polarization
+4      beam schedule    1              entry, 0 to 13                                schedule of the polarization
+5      register write   0              register address                              configuration register
+=====  ===============  =============  ============================================  ===========
 
 Payload beat ``b`` of a record or precoder carries word bits ``256b+255:256b``. The payload of a
 codebook entry is the entry itself. The payload of a beam schedule carries the beam number in bits
@@ -141,17 +141,17 @@ Layer symbols and chain samples
 Each slice has its own west and east ports. ``sym_ready`` is a register output that never depends on
 ``sym_valid`` in the same cycle. While a slice is enabled and out of reset it raises ``sym_ready``
 for one cycle in every ``PHASES`` cycles (every other cycle at ``COLUMNS = 4``), and it is never high
-in two cycles fewer than ``PHASES`` apart. With the source never empty, an RE is accepted every
-``PHASES`` cycles, so a symbol of 3,168 REs takes ``3,168 * PHASES`` cycles (6,336 at
-``COLUMNS = 4``).
+in two cycles fewer than ``PHASES`` apart. A symbol has 66 groups of 48 REs (3,168 REs) at
+``COLUMNS = 4`` and 33 groups (1,584 REs) at ``COLUMNS = 2``. With the source never empty, an RE is
+accepted every ``PHASES`` cycles, so a symbol takes 6,336 cycles in both builds.
 
-The slice counts REs. RE ``n`` of a symbol (0 to 3,167) belongs to group ``n / 48``. An RE with
-``sym_first`` is honoured only where the count is at RE 0, that is, at the first RE after the slice
-starts or after 3,168 REs of the previous symbol. There it starts a symbol, loads the shadowed enable
-and shift, and with ``sym_slot`` also starts a slot. A ``sym_first`` elsewhere is ignored, and so is
-its ``sym_slot``, and the RE is processed as an ordinary one. A symbol that reaches RE 3,168 without a
-new ``sym_first`` goes on as an unmarked symbol: the count restarts at 0, no setting is loaded and no
-slot starts.
+The slice counts REs. RE ``n`` of a symbol belongs to group ``n / 48``. An RE with ``sym_first`` is
+honoured only where the count is at RE 0, that is, at the first RE after the slice starts or after the
+last RE of the previous symbol. There it starts a symbol, loads the shadowed enable and shift, and with
+``sym_slot`` also starts a slot. A ``sym_first`` elsewhere is ignored, and so is its ``sym_slot``, and
+the RE is processed as an ordinary one. When a symbol passes its last RE without a new ``sym_first``,
+the slice goes on with an unmarked symbol: the count restarts at 0, no setting is loaded and no slot
+starts.
 
 After reset, and after the enable bit of a slice goes from 0 to 1, the slice accepts REs and discards
 them, with no output, until one carries ``sym_first``. That RE is honoured. An enable written 0 and
@@ -221,8 +221,8 @@ then 0. The east port has no ready signal.
 Precoder banks and the flip
 ---------------------------
 
-Each slice keeps three regions of 66 words: channel records, bank 0 and bank 1. For each group it
-keeps a valid bit, an active-bank bit and a pending bit, all 0 after reset.
+Each slice keeps three regions with one word for each group: channel records, bank 0 and bank 1. For
+each group it keeps a valid bit, an active-bank bit and a pending bit, all 0 after reset.
 
 A precoder (from a precoder load or from the QR engine) is written to the group's inactive bank as
 one whole word, at once, and sets the group's pending bit. A second precoder for the same group before
@@ -252,14 +252,17 @@ group whose result has not started to be written, so that only a record received
 replace a loaded precoder. A record that arrives while a job on its group runs sets the fresh bit
 again and is processed after that job.
 
-The engine runs one job at a time. It picks the next fresh record in round-robin order over slices
-(slice 0 to 3) and, within a slice, over groups. The search in a slice steps one group a cycle from the
-group after the last served, so it can reach a record up to 66 cycles after the record is written, and
-every record that becomes fresh before the pick takes part. The order is not otherwise guaranteed, so
-the bench checks only that every group ends on the precoder of its newest record or load. A job's
-precoder is written to the slice's next bank like a precoder load. With records always waiting, jobs
-complete at most 581 cycles apart on average. With the engine idle, the precoder of a record whose last
-beat is accepted in cycle ``t`` flips at a slot start accepted in cycle ``t + 600`` or later.
+The engine runs one job at a time. For each job it picks the next slice in turn (slice 0 to 3, from the
+one after the last served) that has a fresh record, and in that slice the group that the search finds.
+It then waits for that slice's store-port grant to read the record. The pick does not look at the store
+ports, so no slice is passed over because its store port is busy. The search in a slice steps one group
+a cycle from the group after the last served, so it can reach a record up to 66 cycles after the record
+is written, and every record that becomes fresh before the pick takes part. The order is not otherwise
+guaranteed, so the bench checks only that every group ends on the precoder of its newest record or
+load. A job's precoder is written to the slice's next bank like a precoder load. With records always
+waiting, jobs complete at most 581 cycles apart on average. With the engine idle, the precoder of a
+record whose last beat is accepted in cycle ``t`` flips at a slot start accepted in cycle ``t + 600``
+or later.
 
 The job computes ``W = conj(Q R^-H)`` for the record ``H`` (8 by 4), which for a full-rank record makes
 ``H^T W`` a real positive multiple of the identity, up to rounding. Because ``R`` is rounded at the

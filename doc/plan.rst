@@ -27,8 +27,8 @@ Top (``hbf_top``, about 32,000 cells, estimate):
 - ``hbf_qr`` takes one fresh record at a time, in round-robin order, and computes
   ``W = conj(Q R^-H)`` by modified Gram-Schmidt, a fixed-point reciprocal square root and
   back-substitution. The arithmetic is bit-exact to the QR engine section of the interface
-  specification. It keeps a fresh bit for each group of each slice (264 bits). A precoder load clears the fresh bit
-  and cancels a job on that group whose result has not started to be written.
+  specification. It keeps a fresh bit for each group of each slice (264 bits at C = 4). A precoder
+  load clears the fresh bit and cancels a job on that group whose result has not started to be written.
 - ``hbf_beam`` holds two 256x256 codebooks and two 14-entry schedules, and sends 8 codeword beats on
   each ``tmg_symbol`` that finds it idle.
 - ``hbf_regs`` holds enable, shift and exercise. ``hbf_reset`` registers ``rst_n`` near its pin and
@@ -39,7 +39,8 @@ Top (``hbf_top``, about 32,000 cells, estimate):
 Slice (``hbf_slice``, about 70,000 cells at C = 4 and 45,000 at C = 2, estimates):
 
 - ``hbf_store`` owns six 256x128 SRAMs used side by side as one 256 x 768-bit memory. Records, bank 0
-  and bank 1 take 66 words each. It keeps a valid, an active-bank and a pending bit per group in flops.
+  and bank 1 take one word a group each (66 words at C = 4). It keeps a valid, an active-bank and a
+  pending bit per group in flops.
   A 24-beat burst is staged and written whole in one cycle, a record into the record region and a
   precoder into the group's inactive bank.
 - ``hbf_coef`` fetches the next group's precoder during the current group into the coefficient
@@ -52,8 +53,8 @@ Slice (``hbf_slice``, about 70,000 cells at C = 4 and 45,000 at C = 2, estimates
   until the next honoured ``sym_first``, and assembles the east beats.
 
 The flip follows the section Precoder banks and the flip of the interface specification. There is no
-frozen flip set. At the RE that starts a slot every pending group flips. Groups 1 to 65 are fetched
-after that RE, so they read the new active bank directly. Group 0 is fetched during group 65 of the
+frozen flip set. At the RE that starts a slot every pending group flips. The other groups are fetched
+after that RE, so they read the new active bank directly. Group 0 is fetched during the last group of the
 previous symbol, before the slot start is known, so we fetch it from the active bank into the
 next-group set and, when group 0 is pending, from the inactive bank into the alternate copy. A group 0 precoder
 written after that fetch and before the slot-starting RE arrives also updates the alternate copy.
