@@ -9,7 +9,7 @@ package hbf_pkg;
   localparam int CHAINS = 8;
   localparam int LAYERS = 4;
   localparam int SLICES = 4;
-  localparam int GROUPS = 66;
+  localparam int GROUPS = 33 * COLUMNS / 2;    // groups of four PRBs a symbol
   localparam int RES_PER_GROUP = 48;
   localparam int RES_PER_SYMBOL = GROUPS * RES_PER_GROUP;
 

@@ -57,7 +57,7 @@ module hbf_store
   logic                 exercise_q;
   logic                 burst_region;
   logic [6:0]           burst_group;
-  logic                 burst_known;        // group within 0 to 65
+  logic                 burst_known;        // group of the symbol
   logic [4:0]           send_count;
   logic                 read_keep;
   logic [GROUPS-1:0]    valid;
