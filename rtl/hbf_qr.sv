@@ -48,7 +48,10 @@ module hbf_qr (
   logic [6:0]           arrive_group;
   logic [SLICES-1:0]    found;
   logic [6:0]           candidate [SLICES];
-  logic [SLICES-1:0]    candidate_ready;
+  logic [SLICES-1:0]    waiting;             // any fresh bit of the slice
+  logic [1:0]           turn_next;
+  logic [1:0]           turn_slice;          // next slice in turn with a fresh record
+  logic                 turn_held;
   logic [1:0]           last_slice;
 
   logic [SLICES-1:0]    port_ready;
@@ -175,31 +178,45 @@ module hbf_qr (
       .group        (candidate[slice])
     );
 
-    assign candidate_ready[slice] = found[slice]
-                                 && port_ready[slice]
-                                 && !(write_start && store_slice == 2'(slice));
+    assign waiting[slice] = |fresh[slice];
   end
 
   // JOB ORDER
-  // Slices are served in turn from the one after the last served.
+  // The turn goes to the first slice with a fresh record, from the one after the last served. Once
+  // that slice's search has found a group, the turn stays on it until its read starts, so that a
+  // slice is never passed over while it waits for its grant. The turn is registered from the fresh
+  // bits and last_slice of the cycle before. The lag is harmless, because the buffer fills for at
+  // least 24 cycles after a read starts, and issued releases the hold, since the served group is
+  // still found in that cycle.
+  assign turn_held = found[turn_slice] && !issued;
+
   always_comb begin
-    read_start = 1'b0;
-    read_slice = '0;
-    read_group = '0;
+    turn_next = 2'(last_slice + 2'd1);
     for (int step = SLICES; step >= 1; step--) begin
-      if (candidate_ready[2'(last_slice + 2'(step))]) begin
-        read_start = buffer_state == EMPTY && !convert;
-        read_slice = 2'(last_slice + 2'(step));
-        read_group = candidate[2'(last_slice + 2'(step))];
+      if (waiting[2'(last_slice + 2'(step))]) begin
+        turn_next = 2'(last_slice + 2'(step));
       end
+    end
+    if (turn_held) begin
+      turn_next = turn_slice;
     end
   end
 
+  assign read_start = found[turn_slice]
+                   && port_ready[turn_slice]
+                   && !(write_start && store_slice == turn_slice)
+                   && buffer_state == EMPTY
+                   && !convert;
+  assign read_slice = turn_slice;
+  assign read_group = candidate[turn_slice];
+
   always_ff @(posedge clk_qr) begin
     if (!rst_n) begin
+      turn_slice <= 2'd0;
       last_slice <= 2'd3;
       issued <= 1'b0;
     end else begin
+      turn_slice <= turn_next;
       issued <= read_start;
       if (read_start) begin
         last_slice <= read_slice;
