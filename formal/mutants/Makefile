@@ -5,7 +5,7 @@ SHELL := bash
 # PATHS
 ROOT ?= ../..
 PROJECT := $(abspath $(ROOT))
-RTL := $(PROJECT)/build/eco/round_half_even/rtl
+RTL := $(PROJECT)/rtl
 CLOCK_GATE := $(PROJECT)/sim/ICGx1_ASAP7_75t_R.sv
 BUILD := $(PROJECT)/build/formal_mutants
 SOURCE := $(CURDIR)
