@@ -534,9 +534,10 @@ stays under 700 flops.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that adds this section. The last changes kept every array read and
-write of the QR engine in range from any power-up state, so that the top's equivalence proof holds
-every unknown value, and changed no function. The areas below are those of the placed layouts of
+The RTL was frozen for release 1.0 and 1.1. The last changes before the freeze kept every array read
+and write of the QR engine in range from any power-up state, so that the top's equivalence proof holds
+every unknown value, and changed no function. The section Changes after release 1.2 gives what has
+changed since. The areas below are those of the placed layouts of
 that RTL (the project's utilization check on ``3_place.odb``), with taps counted as cells and fill
 left out. The outline that joins the limits is the top's die of 474.336 x 296.460 um.
 
@@ -555,8 +556,32 @@ The block's standard-cell area is the top's and four slices'. Its SRAM area is 2
 1,404.5 um2 and two codebook SRAMs of 2,793 um2.
 
 
+Changes after release 1.2
+-------------------------
+
+Release 1.2 made the chain samples round half to even as an ECO on release 1.1's routed slice. Two
+faults of the RTL were then found, and both change the layout:
+
+- A symbol had 66 groups whatever ``COLUMNS`` was, so a ``COLUMNS = 2`` build honoured only every
+  other ``sym_first`` of a 200 MHz carrier. ``GROUPS`` now follows ``COLUMNS`` (66 at 4, 33 at 2), and
+  with it the symbol length, the ingest's index check, the QR engine's fresh bits and search, and the
+  store's regions. At ``COLUMNS = 4`` both levels synthesize to the same netlists as before.
+- The QR engine took the first slice in turn whose store-port grant was on offer in the cycle of the
+  pick, so the job order followed the phases of the four store arbiters, and a slice whose port the
+  ingest kept busy was passed over. The turn is now a register that holds the next slice with a fresh
+  record, and the read waits for that slice's grant. The top's QR control changes with it.
+
+The second change touches the top's control logic, where no functional ECO has been built, so we
+rebuild both levels with the flow rather than patch the routed databases. The rounding change is
+folded into ``rtl/``, the model and the testbench, and the flow builds the new layouts from the
+frozen floorplan, grid, clock and repair scripts, with the same outline, pins and SRAM placement. The
+ECO's patches, scripts and sign-off configurations stay in the tree, outside the build and CI. They
+run at commit 1d4be2a, whose ``make top-eco`` builds release 1.2.
+
 ECO: chain samples rounded half to even
 ----------------------------------------
+
+This section describes the ECO of release 1.2. Its RTL change is now part of ``rtl/``.
 
 Release 1.1 rounds the chain samples half up, so every tie moves towards plus infinity and the
 samples that feed the IFFT carry a bias at the ties. Release 1.2 rounds them half to even, as the
@@ -564,11 +589,11 @@ section Layer symbols and chain samples of the interface specification states. T
 its rounding, and nothing else changes at any port: the same cycles, the same latency and the same
 pins.
 
-The change is made as an ECO on the signed-off slice, because it touches only the last stage of the
-apply pipeline of each column and the slice's layout, timing and drop are closed. The frozen design
-stays as it is: its RTL and scripts still build release 1.1, and ``eco/round_half_even`` holds the
-change as patches to the RTL, the reference model and the testbench, which make applies to a copy
-under ``build/eco``.
+The change was made as an ECO on the signed-off slice, because it touches only the last stage of the
+apply pipeline of each column and the slice's layout, timing and drop were closed. Up to commit
+1d4be2a the frozen RTL and scripts build release 1.1, and ``eco/round_half_even`` holds the change as
+patches to the RTL, the reference model and the testbench, which make applies to a copy under
+``build/eco``.
 
 The RTL keeps the half-up sum, shift and clip of each column. Each column also flags a tie on each of
 its two samples, and the slice clears the LSB of a tied sample that is not clipped high. The bias has
