@@ -59,7 +59,7 @@
       "+test=ingest",
       "+test=store",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=rounding"
     ]
   },
   "spec": "doc/interface.rst",

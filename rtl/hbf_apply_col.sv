@@ -13,7 +13,9 @@ module hbf_apply_col
   input  logic                                  use_alt,
   input  logic [14:0]                           round_bias,
   input  logic [3:0]                            round_shift,
-  output logic [2*OUT_BITS-1:0]                 sample
+  output logic [2*OUT_BITS-1:0]                 sample,     // rounded half up
+  output logic [1:0]                            tie,        // sample that the slice rounds to even
+  output logic [1:0]                            clip_high   // sample clipped to the largest value
 );
 
   localparam int CHAIN_COEF = LAYERS * ELEMENT_BITS;
@@ -32,6 +34,11 @@ module hbf_apply_col
   logic signed [SUM_BITS-1:0]     sum [2];
   logic signed [SUM_BITS-1:0]     shifted [2];
   logic [OUT_BITS-1:0]            clipped [2];
+  logic [14:0]                    tie_mask;
+  logic [14:0]                    save_sum [2];             // carry-save form of the low sum bits
+  logic [14:0]                    save_carry [2];
+  logic [14:0]                    zero_test [2];
+  logic                           in_range [2];
 
   // CLOCK GATE
   assign gate_enable = ~rst_n | work;
@@ -113,7 +120,8 @@ module hbf_apply_col
     for (int n = 0; n < 2; n++) begin
       sum[n] = SUM_BITS'(half[2 * n]) + SUM_BITS'(half[2 * n + 1]) + SUM_BITS'(round_bias);
       shifted[n] = sum[n] >>> round_shift;
-      if (shifted[n][SUM_BITS-1:OUT_BITS-1] == '0 || shifted[n][SUM_BITS-1:OUT_BITS-1] == '1) begin
+      in_range[n] = shifted[n][SUM_BITS-1:OUT_BITS-1] == '0 || shifted[n][SUM_BITS-1:OUT_BITS-1] == '1;
+      if (in_range[n]) begin
         clipped[n] = shifted[n][OUT_BITS-1:0];
       end else begin
         clipped[n] = {shifted[n][SUM_BITS-1], {(OUT_BITS-1){~shifted[n][SUM_BITS-1]}}};
@@ -122,5 +130,24 @@ module hbf_apply_col
   end
 
   assign sample = {clipped[1], clipped[0]};
+
+  // TIES
+  // The bias has rounded a tie up, and the slice rounds it to even. A tie
+  // leaves the sum's low round_shift bits at zero. They are tested on the
+  // carry-save form of the sum, without its carries, because the sum itself
+  // arrives too late: the low k bits of x + y are zero exactly when bit i of
+  // x ^ y equals bit i-1 of x | y for every i below k.
+  assign tie_mask = 15'((16'd1 << round_shift) - 16'd1);
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      save_sum[n] = half[2 * n][14:0] ^ half[2 * n + 1][14:0] ^ round_bias;
+      save_carry[n] = {(half[2 * n][13:0] & half[2 * n + 1][13:0]) | (half[2 * n][13:0] & round_bias[13:0])
+                       | (half[2 * n + 1][13:0] & round_bias[13:0]), 1'b0};
+      zero_test[n] = save_sum[n] ^ save_carry[n] ^ {save_sum[n][13:0] | save_carry[n][13:0], 1'b0};
+      tie[n] = round_shift != '0 && (zero_test[n] & tie_mask) == '0;
+      clip_high[n] = !in_range[n] && !shifted[n][SUM_BITS-1];
+    end
+  end
 
 endmodule

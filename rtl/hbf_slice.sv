@@ -54,6 +54,10 @@ module hbf_slice
   logic [14:0]                      round_bias;
   logic [3:0]                       round_shift;
   logic [COLUMNS*SAMPLE_BITS-1:0]   column_sample;
+  logic [COLUMNS*SAMPLE_BITS-1:0]   column_half_up;
+  logic [2*COLUMNS-1:0]             column_tie;
+  logic [2*COLUMNS-1:0]             column_clip_high;
+  logic [2*COLUMNS-1:0]             column_even;
   logic                             fetch_start;
   logic [6:0]                       fetch_group;
   logic                             advance;
@@ -178,8 +182,17 @@ module hbf_slice
       .use_alt     (use_alt),
       .round_bias  (round_bias),
       .round_shift (round_shift),
-      .sample      (column_sample[c*SAMPLE_BITS +: SAMPLE_BITS])
+      .sample      (column_half_up[c*SAMPLE_BITS +: SAMPLE_BITS]),
+      .tie         (column_tie[2*c +: 2]),
+      .clip_high   (column_clip_high[2*c +: 2])
     );
+
+    // TIES TO EVEN
+    // A tie clears the LSB of the sample rounded half up, unless the sample is
+    // clipped high, where the LSB stays set. A sample clipped low has it clear.
+    assign column_even[2*c +: 2] = column_tie[2*c +: 2] & ~column_clip_high[2*c +: 2];
+    assign column_sample[c*SAMPLE_BITS +: SAMPLE_BITS] = column_half_up[c*SAMPLE_BITS +: SAMPLE_BITS]
+      & ~{{(OUT_BITS-1){1'b0}}, column_even[2*c+1], {(OUT_BITS-1){1'b0}}, column_even[2*c]};
   end
 
 endmodule

@@ -166,6 +166,124 @@ package hbf_tb_pkg;
     return value;
   endfunction
 
+  // ROUNDING STIMULUS
+  // Chain i of group g in slice k takes the coefficients -2048, -2048, 64 and 1 (roles 0 to 3) on the
+  // four layers in an order of its own, all real or all imaginary ("turned"). A lane of that chain is
+  // then -2048 * (u + v) + 64 * w + z for the layer symbols u, v, w and z of the roles, which reaches
+  // every value from -ROUNDING_RANGE to ROUNDING_RANGE, enough to saturate at shifts up to 6. The
+  // other chains of the group see other orders, so that one RE gives each chain its own value.
+  localparam longint ROUNDING_RANGE = 2100000;
+
+  function automatic int rounding_role_coef(int role);
+    return role < 2 ? -2048 : (role == 2 ? 64 : 1);
+  endfunction
+
+  // {turned, layer of role 3, ... of role 0}
+  function automatic logic [8:0] rounding_layout(int k, int g, int i);
+    int p;
+    int free [4];
+    int left;
+    int f;
+    logic [8:0] layout;
+    p = (3 * g + 5 * i + 7 * k) % 24;
+    free = '{0, 1, 2, 3};
+    left = 4;
+    for (int role = 0; role < 4; role++) begin
+      f = p % left;
+      p = p / left;
+      layout[2 * role +: 2] = 2'(free[f]);
+      for (int n = f; n < 3; n++) free[n] = free[n + 1];
+      left--;
+    end
+    layout[8] = (g + i + k) % 2;
+    return layout;
+  endfunction
+
+  function automatic word_t rounding_word(int k, int g);
+    word_t w;
+    logic [8:0] layout;
+    int layer;
+    w = '0;
+    for (int i = 0; i < CHAINS; i++) begin
+      layout = rounding_layout(k, g, i);
+      for (int role = 0; role < 4; role++) begin
+        layer = int'(layout[2 * role +: 2]);
+        if (layout[8]) w = with_element(w, i, layer, 0, rounding_role_coef(role));
+        else w = with_element(w, i, layer, rounding_role_coef(role), 0);
+      end
+    end
+    return w;
+  endfunction
+
+  // Symbols u, v, w and z (10 bits each, role 0 in the low bits) with -2048 (u + v) + 64 w + z = t.
+  // z_step moves z by multiples of 64 and u_step shifts the split of u + v, so that the low bits of
+  // both half sums of a column vary. With no step, z lies in -32..31 and u and v differ by one at most.
+  function automatic bit rounding_split(longint t, int z_step, int u_step, output logic [39:0] parts);
+    longint z;
+    longint rest;
+    longint w0;
+    longint b;
+    longint w;
+    longint u;
+    z = t - ((t >>> 6) <<< 6);
+    if (z >= 32) z -= 64;
+    z += 64 * z_step;
+    rest = (t - z) >>> 6;
+    w0 = rest - ((rest >>> 5) <<< 5);
+    if (w0 >= 16) w0 -= 32;
+    b = -((rest - w0) >>> 5);
+    if (b > 1022) b = 1022;
+    if (b < -1024) b = -1024;
+    w = rest + 32 * b;
+    u = (b >>> 1) + u_step;
+    parts = {10'(z), 10'(w), 10'(b - u), 10'(u)};
+    return w >= -512 && w <= 511 && u >= -512 && u <= 511 && b - u >= -512 && b - u <= 511
+           && z >= -512 && z <= 511 && -2048 * b + 64 * w + z == t;
+  endfunction
+
+  // Layer symbols that give chain i of group g in slice k the lane values (re, im).
+  function automatic bit rounding_symbols(int k, int g, int i, longint re, longint im, int z_step, int u_step,
+                                          output symbols_t x);
+    logic [8:0]  layout;
+    logic [39:0] parts_i;
+    logic [39:0] parts_q;
+    bit          ok;
+    int          layer;
+    layout = rounding_layout(k, g, i);
+    // turned: re = -(a . x_q) and im = a . x_i
+    // the steps first, and none where they leave a symbol out of range
+    ok = 0;
+    for (int plain = 0; plain < 2 && !ok; plain++) begin
+      if (layout[8]) ok = rounding_split(im, plain ? 0 : z_step, plain ? 0 : u_step, parts_i)
+                          & rounding_split(-re, plain ? 0 : z_step, plain ? 0 : u_step, parts_q);
+      else ok = rounding_split(re, plain ? 0 : z_step, plain ? 0 : u_step, parts_i)
+                & rounding_split(im, plain ? 0 : z_step, plain ? 0 : u_step, parts_q);
+    end
+    x = '0;
+    for (int role = 0; role < 4; role++) begin
+      layer = int'(layout[2 * role +: 2]);
+      x[20 * layer +: 10] = parts_i[10 * role +: 10];
+      x[20 * layer + 10 +: 10] = parts_q[10 * role +: 10];
+    end
+    return ok;
+  endfunction
+
+  // The exact sum of chain i, as the specification states it.
+  function automatic cplx_t chain_acc(symbols_t x, word_t c, int i);
+    cplx_t acc;
+    cplx_t xk;
+    cplx_t ck;
+    acc.re = 0;
+    acc.im = 0;
+    for (int k = 0; k < LAYERS; k++) begin
+      xk = symbol(x, k);
+      ck = element(c, i, k);
+      acc.re += xk.re * ck.re - xk.im * ck.im;
+      acc.im += xk.re * ck.im + xk.im * ck.re;
+    end
+    return acc;
+  endfunction
+
   // CONJUGATE RULE
   // H^T C in real arithmetic. Returns the worst deviation from alpha I, relative to alpha, and 1e9 when
   // alpha is not positive.
@@ -206,7 +324,7 @@ package hbf_tb_pkg;
   endfunction
 
   // WEST SOURCE PLAN
-  typedef enum int {DATA_RANDOM, DATA_VIRUS} data_kind_t;
+  typedef enum int {DATA_RANDOM, DATA_VIRUS, DATA_ROUNDING} data_kind_t;
 
   typedef struct {
     int         res;                   // REs in the symbol
