@@ -235,16 +235,17 @@ power-ratio: $(POWER)/sustained.power $(POWER)/virus.power
 # REQUESTS THAT MEET
 # Bench runs for outcomes of the interface specification that the sign-off bench, held to twelve
 # runs, leaves out: a second packet for a group that overtakes the QR engine's work on it, a group 0
-# load written after the group's prefetch for the next slot, and a slot started by the sym_first that
-# disables its slice.
+# load written after the group's prefetch for the next slot, a slot started by the sym_first that
+# disables its slice, the QR engine's order over slices and groups (qr_turn), and symbols that start
+# at group 0 with their settings and slots (symbol_start).
 # A colon separates a run's further plusargs (random:+seed=2). The ECO's sign-off bench holds the
 # rounding run in place of the second random run, which runs here instead.
-INTERFACE_TESTS ?= overtake prefetch disable_slot
+INTERFACE_TESTS ?= overtake prefetch disable_slot qr_turn symbol_start
 
-# Files added to the bench for these runs. The ECO's flip_edge run needs the slices' store ports
-# (slice_store_ports.sv), which the sign-off bench may not reach.
+# Files added to the bench for these runs. The flip_edge and qr_turn runs watch the slices' store
+# ports (slice_store_ports.sv), which the sign-off bench may not reach.
 INTERFACE := $(BUILD)/interface
-INTERFACE_FILES ?=
+INTERFACE_FILES ?= $(ROOT)/checks/slice_store_ports.sv
 INTERFACE_LIST ?= $(INTERFACE)/rtl.f
 
 $(INTERFACE)/rtl.f: $(POWER)/rtl.f $(INTERFACE_FILES)
@@ -259,6 +260,36 @@ interface: $(INTERFACE_LIST)
 	for test in $(INTERFACE_TESTS); do \
 	  $(RUN) "interface $$test" 600 $(INTERFACE)/$$test.log BENCH -- \
 	    $(call simulate,$(INTERFACE_LIST),hbf_tb,+test=$$(tr ':' ' ' <<< $$test) +period_ns=$(PERIOD_NS)) || failed=1; \
+	done; \
+	exit $$failed
+
+# TWO APPLY COLUMNS
+# A build with COLUMNS = 2 serves 200 MHz carriers. Its RTL is a copy of rtl/ with the package's
+# COLUMNS set to 2, which the bench and its model then take as well. COLUMNS_2_EDIT is a further
+# sed expression for the package copy, which must change it (a bad-input case). The runs leave out those that address
+# groups beyond the 33 of a symbol at two columns, and the sustained and virus runs, which hold the
+# block's rates at four.
+COLUMNS_2 := $(BUILD)/columns_2
+COLUMNS_2_TESTS ?= symbol_start qr_turn reset config disable_slot beam ingest random:+seed=1 rounding
+COLUMNS_2_EDIT ?=
+
+.PHONY: columns-2
+columns-2: $(INTERFACE)/rtl.f
+	@rm -rf $(COLUMNS_2)/rtl; mkdir -p $(COLUMNS_2)/rtl
+	@cp $(ROOT)/rtl/*.sv $(COLUMNS_2)/rtl
+	@sed -i -e 's/^\( *localparam int COLUMNS = \)4;/\12;/' $(COLUMNS_2)/rtl/hbf_pkg.sv
+	@$(if $(COLUMNS_2_EDIT),cp $(COLUMNS_2)/rtl/hbf_pkg.sv $(COLUMNS_2)/hbf_pkg.plain; \
+	  sed -i -e '$(COLUMNS_2_EDIT)' $(COLUMNS_2)/rtl/hbf_pkg.sv; \
+	  ! cmp -s $(COLUMNS_2)/hbf_pkg.plain $(COLUMNS_2)/rtl/hbf_pkg.sv || \
+	  { echo "FAIL columns-2: '$(COLUMNS_2_EDIT)' changed nothing in the package"; exit 1; })
+	@grep -q '^ *localparam int COLUMNS = 2;' $(COLUMNS_2)/rtl/hbf_pkg.sv || \
+	  { echo "FAIL columns-2: COLUMNS not set in $(COLUMNS_2)/rtl/hbf_pkg.sv"; exit 1; }
+	@sed 's|^$(ROOT)/rtl/|$(COLUMNS_2)/rtl/|' $< > $(COLUMNS_2)/rtl.f
+	@test $$(grep -c '^$(COLUMNS_2)/rtl/' $(COLUMNS_2)/rtl.f) -eq $$(ls $(ROOT)/rtl/*.sv | wc -l)
+	@cd $(ROOT); failed=0; \
+	for test in $(COLUMNS_2_TESTS); do \
+	  $(RUN) "columns-2 $$test" 900 $(COLUMNS_2)/$${test%%:*}.log BENCH -- \
+	    $(call simulate,$(COLUMNS_2)/rtl.f,hbf_tb,+test=$$(tr ':' ' ' <<< $$test) +period_ns=$(PERIOD_NS)) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -400,6 +431,16 @@ $(CASE_BUILD)/no_hold/rtl.f: $(INTERFACE)/rtl.f $(STORE_RTL)
 	sed 's|^.*/hbf_store\.sv$$|$(abspath $(dir $@))/hbf_store.sv|' $< > $@
 	test $$(grep -c '$(abspath $(dir $@))/hbf_store.sv' $@) -eq 1
 
+# The bench's own cases need no layout, so bench-cases runs them alone.
+bench_cases = $(if $(FLIP_EDGE_CASE),$(call expect_failure,interface flip_edge with the store's hold term taken out,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/no_hold INTERFACE_TESTS=flip_edge INTERFACE_LIST=$(FLIP_EDGE_CASE),BENCH FAIL [0-9][0-9]);) \
+  $(call expect_failure,interface with a test that the bench lacks,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/interface INTERFACE_TESTS=unknown,BENCH FAIL)
+
+.PHONY: bench-cases
+bench-cases: $(FLIP_EDGE_CASE)
+	@cd $(ROOT); failed=0; \
+	$(bench_cases); \
+	exit $$failed
+
 cases: $(CASE_BUILD)/slice_crossed.v $(FLIP_EDGE_CASE)
 	@cd $(ROOT); failed=0; \
 	$(call expect_failure,flat-timing with half a period of setup uncertainty,$(MAKE) -s -C checks flat-timing BUILD=$(CASE_BUILD)/flat_timing EXTRA_SDC=$(CASES)/tight_setup.sdc,setup WNS -); \
@@ -409,8 +450,7 @@ cases: $(CASE_BUILD)/slice_crossed.v $(FLIP_EDGE_CASE)
 	$(call expect_failure,slvt with a slice counted half SLVT,$(MAKE) -s -C checks slvt BUILD=$(CASE_BUILD)/slvt SLICE_COUNTS=$(CASES)/slvt_heavy.counts,FAIL slvt whole block); \
 	$(call expect_failure,bumps with a VDD source on a VSS bump,$(MAKE) -s -C checks bumps BUILD=$(CASE_BUILD)/bumps BUMP_CONFIG=$(CASES)/bumps_wrong_net.toml,a VSS bump); \
 	$(call expect_failure,power-ratio with a weak virus,python3 checks/power_ratio.py $(CASES)/power_sustained.power $(CASES)/power_virus_low.power,FAIL power-ratio: virus); \
-	$(call expect_failure,interface with a test that the bench lacks,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/interface INTERFACE_TESTS=unknown,BENCH FAIL); \
-	$(if $(FLIP_EDGE_CASE),$(call expect_failure,interface flip_edge with the store's hold term taken out,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/no_hold INTERFACE_TESTS=flip_edge INTERFACE_LIST=$(FLIP_EDGE_CASE),BENCH FAIL [0-9][0-9]);) \
+	$(bench_cases); \
 	$(call expect_failure,four-state with reset held one cycle,$(MAKE) -s -C checks four-state BUILD=$(CASE_BUILD)/four_state FOUR_STATE_ARGS=+reset_cycles=1,FOUR-STATE FAIL top); \
 	$(call expect_failure,scan-shift with scan_in 0 and 1 crossed in the slice,$(MAKE) -s -C checks scan-shift BUILD=$(CASE_BUILD)/scan_shift SLICE_SCAN_NETLIST=$(CASE_BUILD)/slice_crossed.v,SCAN FAIL chain 0); \
 	exit $$failed

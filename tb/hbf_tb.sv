@@ -14,6 +14,8 @@ module hbf_tb;
   localparam int LOAD_SPACING = 37;                    // last beats of back-to-back precoder loads
   localparam int LOAD_RATE = 36;                       // the same with the store ports free
   localparam int QR_BUDGET = 581;
+  localparam int CARRIER_GROUPS = COLUMNS == 2 ? 33 : 66;   // groups of a symbol, 200 MHz carrier at 2
+  localparam int CARRIER_RES = CARRIER_GROUPS * RES_PER_GROUP;
 
   // CLOCK AND PORTS
   real                        period_ns;
@@ -152,6 +154,33 @@ module hbf_tb;
   longint       edge_last_beat [SLICES][$];
   longint       edge_written [SLICES][$];
   longint       settle_deadline;
+
+  // QR jobs at the store ports, watched by qr_turn
+  localparam int PICK_SLACK = 200;                 // cycles from a record's last beat until it must count
+  bit           watch_jobs;
+  longint       fresh_since [SLICES][CARRIER_GROUPS];
+  int           loads_ahead [SLICES][CARRIER_GROUPS];
+  int           last_slice;
+  int           last_group [SLICES];
+  int           job_slice[$];
+  int           job_group[$];
+  longint       job_read[$];
+  int           jobs_written;
+
+  // symbol starts, watched by symbol_start
+  localparam int START_SYMBOLS = 18;
+  localparam int SLOT_SYMBOLS = 14;
+  bit           watch_symbols;
+  int           carrier_symbol [SLICES];
+  int           carrier_res_taken [SLICES];
+  word_t        carrier_words [SLICES][2][CARRIER_GROUPS];
+  bit           carrier_reloaded [SLICES][CARRIER_GROUPS];
+  int           carrier_shift [SLICES];
+  bit           carrier_enabled [SLICES];
+  longint       carrier_first_beats;
+  longint       carrier_wrong_beats;
+  int           carrier_wrong_symbols;
+  int           carrier_wrong_symbol [SLICES];
 
   // rounding run
   localparam int SHIFTS = 16;
@@ -426,6 +455,12 @@ module hbf_tb;
       check_codewords();
       if (watch_writes) begin
         for (int k = 0; k < SLICES; k++) watch_store_port(k);
+      end
+      if (watch_jobs) begin
+        for (int k = 0; k < SLICES; k++) watch_job_port(k);
+      end
+      if (watch_symbols) begin
+        for (int k = 0; k < SLICES; k++) watch_symbol(k);
       end
     end
 
@@ -1240,6 +1275,389 @@ module hbf_tb;
       if (edge_written[k].size() != OFFSETS) fail($sformatf("slice %0d: %0d of %0d loads seen at the store port", k, edge_written[k].size(), OFFSETS));
       if (missing > 0) fail($sformatf("slice %0d: %0d last-beat offsets from %0d to %0d not reached", k, missing, COVER_FROM, COVER_TO));
     end
+  endtask
+
+  // TEST: QR TURN
+  // A job shows at its slice's store port as a read request to the record region, and its result as
+  // a write burst to the precoder region. A record waits from the last beat of its write burst. A
+  // pick that passes over a record only counts once the record has waited PICK_SLACK cycles, which
+  // leaves the engine time to see the fresh bit and to win the slice's store port.
+  function automatic bit overdue(int k, int g);
+    return fresh_since[k][g] >= 0 && cycle - fresh_since[k][g] > PICK_SLACK;
+  endfunction
+
+  function automatic void check_pick(int k, int g);
+    int s;
+    int h;
+    if (fresh_since[k][g] < 0) begin
+      fail($sformatf("qr_turn: job on slice %0d group %0d, which has no waiting record", k, g));
+    end
+
+    // over slices, from the one after the last served
+    if (last_slice >= 0) begin
+      for (int turn = 1; turn < SLICES; turn++) begin
+        s = (last_slice + turn) % SLICES;
+        if (s == k) break;
+        for (h = 0; h < CARRIER_GROUPS && !overdue(s, h); h++);
+        if (h < CARRIER_GROUPS) begin
+          fail($sformatf("qr_turn: job on slice %0d group %0d after a job on slice %0d, while slice %0d group %0d waited %0d cycles",
+                         k, g, last_slice, s, h, cycle - fresh_since[s][h]));
+        end
+      end
+    end
+
+    // within the slice, from the group after the last served
+    if (last_group[k] >= 0) begin
+      for (int turn = 1; turn < CARRIER_GROUPS; turn++) begin
+        h = (last_group[k] + turn) % CARRIER_GROUPS;
+        if (h == g) break;
+        if (overdue(k, h)) begin
+          fail($sformatf("qr_turn: job on slice %0d group %0d after its group %0d, while group %0d waited %0d cycles",
+                         k, g, last_group[k], h, cycle - fresh_since[k][h]));
+          break;
+        end
+      end
+    end
+
+    fresh_since[k][g] = -1;
+    last_slice = k;
+    last_group[k] = g;
+    job_slice.push_back(k);
+    job_group.push_back(g);
+    job_read.push_back(cycle);
+  endfunction
+
+  function automatic void check_job_written(int k, int g);
+    if (jobs_written >= job_slice.size()) begin
+      fail($sformatf("qr_turn: precoder written to slice %0d group %0d without a job", k, g));
+      return;
+    end
+    if (job_slice[jobs_written] != k || job_group[jobs_written] != g) begin
+      fail($sformatf("qr_turn: precoder written to slice %0d group %0d while the job on slice %0d group %0d was due",
+                     k, g, job_slice[jobs_written], job_group[jobs_written]));
+    end
+    jobs_written++;
+  endfunction
+
+  function automatic void watch_job_port(int k);
+    int g;
+    g = int'(slice_st_addr[k][6:0]);
+    if (!slice_st_req[k]) return;
+    if (g >= CARRIER_GROUPS) begin
+      fail($sformatf("qr_turn: slice %0d store port addresses group %0d", k, g));
+      return;
+    end
+    if (!slice_st_we[k] && !slice_st_addr[k][7]) check_pick(k, g);
+    if (slice_st_we[k] && slice_st_beat[k] == 5'(ST_BEATS - 1)) begin
+      if (!slice_st_addr[k][7]) fresh_since[k][g] = cycle;
+      else if (loads_ahead[k][g] > 0) loads_ahead[k][g]--;
+      else check_job_written(k, g);
+    end
+  endfunction
+
+  task automatic wait_jobs(int count, int limit);
+    longint give_up;
+    give_up = cycle + limit;
+    while (jobs_written < count && cycle < give_up) @(tick);
+    if (jobs_written < count) fail($sformatf("qr_turn: %0d of %0d jobs written within %0d cycles", jobs_written, count, limit));
+  endtask
+
+  function automatic string job_list(int from, int to);
+    string text;
+    text = "";
+    for (int n = from; n < to && n < job_slice.size(); n++) begin
+      text = {text, $sformatf(" %0d/%0d", job_slice[n], job_group[n])};
+    end
+    return text;
+  endfunction
+
+  // Clears what the store ports showed so far, as a reset does in the engine.
+  function automatic void watch_jobs_from_reset();
+    for (int k = 0; k < SLICES; k++) begin
+      last_group[k] = -1;
+      for (int g = 0; g < CARRIER_GROUPS; g++) begin
+        fresh_since[k][g] = -1;
+        loads_ahead[k][g] = 0;
+      end
+    end
+    last_slice = -1;
+    job_slice = {};
+    job_group = {};
+    job_read = {};
+    jobs_written = 0;
+    watch_jobs = 1;
+  endfunction
+
+  task automatic test_qr_turn();
+    localparam int PAIR_FIRST = CARRIER_GROUPS - 26;       // groups 40 to 51 at COLUMNS = 4
+    localparam int PAIR_GROUPS = 12;
+    localparam int LATE_SLICE = 2;
+    localparam int LATE_GROUP = 5;
+    localparam int LATE_TRIALS = 8;
+    localparam int LATE_STAGGER = 37;
+    hbf_packet late;
+    int jobs_before;
+    int late_job;
+    longint give_up;
+
+    max_cycles = 100000;
+    bring_up(4'hf, {4{4'd7}});
+    watch_jobs_from_reset();
+
+    // SLICES 0 AND 2 INTERLEAVED
+    for (int n = 0; n < PAIR_GROUPS; n++) begin
+      void'(send(record_packet(0, PAIR_FIRST + n, random_word(rng, 2048))));
+      void'(send(record_packet(2, PAIR_FIRST + n, random_word(rng, 2048))));
+    end
+    wait_jobs(2 * PAIR_GROUPS, 4 * PAIR_GROUPS * QR_BUDGET);
+    $display("qr_turn: interleaved records gave the jobs%s", job_list(0, 2 * PAIR_GROUPS));
+
+    // RECORDS OF SLICE 2 BEHIND A BUSY ENGINE
+    // From reset, slices 0, 1 and 3 keep records waiting. Then slice 2 gets one record at a time, each
+    // followed by loads that keep its store port busy, at a new offset from the engine's jobs.
+    watch_jobs = 0;
+    apply_reset(2 * RESET_MIN_CYCLES);
+    step(WAKE_CYCLES);
+    bring_up(4'hf, {4{4'd7}});
+    watch_jobs_from_reset();
+    for (int k = 0; k < SLICES; k++) begin
+      for (int g = 0; g < CARRIER_GROUPS; g++) begin
+        if (k != LATE_SLICE) void'(send(record_packet(k, g, random_word(rng, 2048))));
+      end
+    end
+    drain_stream();
+    for (int trial = 0; trial < LATE_TRIALS; trial++) begin
+      step(LATE_STAGGER * trial);
+      late = send(record_packet(LATE_SLICE, LATE_GROUP + trial, random_word(rng, 2048)));
+      for (int g = CARRIER_GROUPS / 2; g < CARRIER_GROUPS; g++) begin
+        loads_ahead[LATE_SLICE][g]++;
+        void'(send(load_packet(LATE_SLICE, g, random_word(rng, 2048))));
+      end
+      wait_sent(late, 20000);
+      jobs_before = job_slice.size();
+      late_job = -1;
+      give_up = cycle + 20 * QR_BUDGET;
+      while (late_job < 0 && cycle < give_up) begin
+        @(tick);
+        for (int n = jobs_before; n < job_slice.size(); n++) begin
+          if (job_slice[n] == LATE_SLICE && job_group[n] == LATE_GROUP + trial) late_job = n;
+        end
+      end
+      if (late_job < 0) begin
+        fail($sformatf("qr_turn: slice %0d group %0d not read within %0d cycles of its last beat, jobs%s", LATE_SLICE,
+                       LATE_GROUP + trial, 20 * QR_BUDGET, job_list(jobs_before, job_slice.size())));
+        break;
+      end
+      $display("qr_turn: slice %0d group %0d read %0d cycles after its last beat, behind the jobs%s", LATE_SLICE,
+               LATE_GROUP + trial, job_read[late_job] - late.last_time(), job_list(jobs_before, late_job));
+      if (late_job - jobs_before > SLICES) begin
+        fail($sformatf("qr_turn: slice %0d group %0d read behind %0d jobs of other slices", LATE_SLICE,
+                       LATE_GROUP + trial, late_job - jobs_before));
+      end
+      drain_stream();
+    end
+    wait_jobs(late_job + 1, 4 * QR_BUDGET);
+    drain_stream();
+    finish_test();
+    $display("qr_turn: %0d jobs read and %0d written", job_slice.size(), jobs_written);
+  endtask
+
+  // TEST: SYMBOL START
+  // Symbols of the carrier's size, CARRIER_RES REs, each with sym_first on RE 0. The run starts one
+  // symbol ahead of a slot, so that both slot starts fall on odd symbols. Every beat is checked
+  // against the group of its RE within the symbol, the shift and enable written before the symbol and
+  // the precoders loaded before its slot. The model's own check takes the symbol from the design's
+  // package, so it cannot tell where a symbol starts.
+  typedef struct {
+    longint due;
+    bit     sel;
+    bit     first;
+    int     symbol_number;
+    int     re;
+    beat_t  beat;
+  } carrier_beat_t;
+
+  carrier_beat_t carrier_east [SLICES][$];
+  register_write_t start_writes[$];
+
+  function automatic logic [15:0] start_shifts(int symbol_number);
+    logic [15:0] value;
+    for (int k = 0; k < SLICES; k++) value[4 * k +: 4] = 4'(6 + (5 * symbol_number + 3 * k) % 7);
+    return value;
+  endfunction
+
+  function automatic logic [3:0] start_enables(int symbol_number);
+    return symbol_number == START_SYMBOLS - 1 ? 4'b0101 : 4'b1111;
+  endfunction
+
+  // Setting that an honoured sym_first in cycle t must load.
+  function automatic logic [31:0] start_setting(logic [7:0] address, longint t);
+    logic [31:0] value;
+    value = '0;
+    foreach (start_writes[n]) begin
+      if (start_writes[n].address != int'(address) || start_writes[n].t > t) continue;
+      if (start_writes[n].t + REGISTER_DELAY > t) fail("symbol_start: bench wrote a setting too close to a sym_first");
+      value = start_writes[n].value;
+    end
+    return value;
+  endfunction
+
+  task automatic start_write(logic [7:0] address, logic [31:0] value);
+    hbf_packet p;
+    register_write_t w;
+    p = send(register_packet(address, value));
+    wait_sent(p);
+    w.address = int'(address);
+    w.t = p.accepted[0];
+    w.value = value;
+    start_writes.push_back(w);
+  endtask
+
+  function automatic word_t carrier_word(int k, int symbol_number, int g);
+    if (symbol_number < 1) return '0;
+    if (symbol_number >= 1 + SLOT_SYMBOLS && carrier_reloaded[k][g]) return carrier_words[k][1][g];
+    return carrier_words[k][0][g];
+  endfunction
+
+  function automatic void watch_symbol(int k);
+    carrier_beat_t e;
+    beat_t  seen;
+    logic [31:0] shifts;
+    logic [31:0] enables;
+    symbols_t x;
+    int     n;
+    int     g;
+
+    // beats due
+    seen = chain_data[CHAIN_WORD * k +: CHAIN_WORD];
+    if (carrier_east[k].size() > 0 && carrier_east[k][0].due == cycle) begin
+      e = carrier_east[k].pop_front();
+      if (!chain_valid[k] || chain_sel[k] !== e.sel) begin
+        fail($sformatf("symbol_start: slice %0d symbol %0d RE %0d: no beat with chain_sel %0d", k, e.symbol_number,
+                       e.re, e.sel));
+      end else if (chain_first[k] !== e.first) begin
+        fail($sformatf("symbol_start: slice %0d symbol %0d RE %0d: chain_first %0d, expected %0d", k, e.symbol_number,
+                       e.re, chain_first[k], e.first));
+      end else if (seen !== e.beat) begin
+        // the first wrong beat of a symbol is shown, the others counted
+        if (carrier_wrong_symbol[k] != e.symbol_number) begin
+          fail($sformatf("symbol_start: slice %0d symbol %0d RE %0d group %0d chain_sel %0d: expected %h, seen %h", k,
+                         e.symbol_number, e.re, e.re / RES_PER_GROUP, e.sel, e.beat, seen));
+          carrier_wrong_symbol[k] = e.symbol_number;
+          carrier_wrong_symbols++;
+        end
+        carrier_wrong_beats++;
+      end
+      if (chain_valid[k] && e.first && chain_first[k] === 1'b1) carrier_first_beats++;
+    end
+    if (!re_taken[k]) return;
+
+    // RE taken now, numbered by the source
+    n = next_re[k];
+    if (n == 0) begin
+      carrier_symbol[k]++;
+      carrier_res_taken[k] = 0;
+      shifts = start_setting(REG_SHIFT, cycle);
+      enables = start_setting(REG_ENABLE, cycle);
+      carrier_shift[k] = int'(shifts[4 * k +: 4]);
+      carrier_enabled[k] = enables[k];
+    end
+    carrier_res_taken[k]++;
+    if (!carrier_enabled[k]) begin
+      if (carrier_res_taken[k] == (COLUMNS == 4 ? 3 : 2)) begin
+        fail($sformatf("symbol_start: slice %0d took RE %0d of symbol %0d, whose sym_first disables it", k, n,
+                       carrier_symbol[k]));
+      end
+      return;
+    end
+    x = sym_data[SYM_WORD * k +: SYM_WORD];
+    g = n / RES_PER_GROUP;
+    e.symbol_number = carrier_symbol[k];
+    e.re = n;
+    for (int sel = 0; sel < 2; sel++) begin
+      e.due = cycle + (sel == 0 ? FIRST_BEAT : LAST_BEAT);
+      e.sel = sel[0];
+      e.first = n == 0 && sel == 0;
+      e.beat = apply_beat(x, carrier_word(k, carrier_symbol[k], g), carrier_shift[k], sel);
+      carrier_east[k].push_back(e);
+    end
+  endfunction
+
+  task automatic test_symbol_start();
+    localparam int RELOADS = 5;
+    int reload [RELOADS];
+    symbol_plan_t s;
+    longint give_up;
+
+    max_cycles = longint'(START_SYMBOLS + 3) * CARRIER_RES * PHASES + 40000;
+    reload = '{0, 1, CARRIER_GROUPS / 2, CARRIER_GROUPS - 2, CARRIER_GROUPS - 1};
+    carrier_first_beats = 0;
+    carrier_wrong_beats = 0;
+    carrier_wrong_symbols = 0;
+
+    // PRECODERS FOR EVERY GROUP, THEN SHIFT AND ENABLE
+    void'(send(register_packet(8'h7f, '0)));
+    for (int k = 0; k < SLICES; k++) begin
+      for (int g = 0; g < CARRIER_GROUPS; g++) begin
+        carrier_words[k][0][g] = random_word(rng, 2048);
+        carrier_reloaded[k][g] = 0;
+        void'(send(load_packet(k, g, carrier_words[k][0][g])));
+      end
+    end
+    start_write(REG_SHIFT, start_shifts(0));
+    start_write(REG_ENABLE, start_enables(0));
+    step(REGISTER_DELAY + 2);
+
+    for (int k = 0; k < SLICES; k++) begin
+      carrier_symbol[k] = -1;
+      carrier_res_taken[k] = 0;
+      carrier_wrong_symbol[k] = -1;
+      for (int n = 0; n < START_SYMBOLS; n++) begin
+        s.res = CARRIER_RES;
+        s.first = 1;
+        s.slot = n % SLOT_SYMBOLS == 1;
+        s.stray_first = -1;
+        s.stray_slot = 0;
+        s.data = DATA_RANDOM;
+        s.gap = 0;
+        s.idle = 0;
+        plan[k].push_back(s);
+      end
+    end
+    watch_symbols = 1;
+
+    // Settings for the next symbol in the middle of each, new precoders in the first slot.
+    for (int n = 0; n + 1 < START_SYMBOLS; n++) begin
+      give_up = cycle + 2 * CARRIER_RES * PHASES;
+      while ((carrier_symbol[0] < n || carrier_res_taken[0] < CARRIER_RES / 2) && cycle < give_up) @(tick);
+      if (carrier_symbol[0] < n) fail($sformatf("symbol_start: slice 0 never reached symbol %0d", n));
+      start_write(REG_SHIFT, start_shifts(n + 1));
+      if (start_enables(n + 1) != start_enables(n)) start_write(REG_ENABLE, start_enables(n + 1));
+      if (n == 3) begin
+        for (int k = 0; k < SLICES; k++) begin
+          foreach (reload[r]) begin
+            carrier_words[k][1][reload[r]] = random_word(rng, 2048);
+            carrier_reloaded[k][reload[r]] = 1;
+            void'(send(load_packet(k, reload[r], carrier_words[k][1][reload[r]])));
+          end
+        end
+      end
+    end
+
+    // Slices 0 and 2 run the last symbol, while 1 and 3 must stay idle.
+    give_up = cycle + 2 * CARRIER_RES * PHASES;
+    while ((source_active[0] || plan[0].size() > 0 || source_active[2] || plan[2].size() > 0) && cycle < give_up) @(tick);
+    step(LAST_BEAT + 2);
+    finish_test();
+    for (int k = 0; k < SLICES; k++) begin
+      if (carrier_symbol[k] != START_SYMBOLS - 1) begin
+        fail($sformatf("symbol_start: slice %0d reached symbol %0d of %0d", k, carrier_symbol[k], START_SYMBOLS));
+      end
+      if (carrier_east[k].size() > 0) fail($sformatf("symbol_start: slice %0d: %0d beats never came", k, carrier_east[k].size()));
+    end
+    $display("symbol_start: %0d symbols of %0d REs, %0d first beats with chain_first, %0d beats wrong in %0d symbols",
+             START_SYMBOLS, CARRIER_RES, carrier_first_beats, carrier_wrong_beats, carrier_wrong_symbols);
+    if (carrier_wrong_beats > 0) fail("symbol_start: wrong beats");
   endtask
 
   // TEST: CONFIG
@@ -2471,6 +2889,8 @@ module hbf_tb;
     settle_deadline = 0;
     reset_start = 0;
     watch_writes = 0;
+    watch_jobs = 0;
+    watch_symbols = 0;
     tally_rounding = 0;
     rounding_symbol_count = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2520,6 +2940,8 @@ module hbf_tb;
       "random":    test_random();
       "rounding":  test_rounding();
       "flip_edge": test_flip_edge();
+      "qr_turn":   test_qr_turn();
+      "symbol_start": test_symbol_start();
       default:     fail($sformatf("no test named %s", test_name));
     endcase
     report();
