@@ -156,8 +156,10 @@ module hbf_tb;
   longint       settle_deadline;
 
   // QR jobs at the store ports, watched by qr_turn
-  localparam int PICK_SLACK = 200;                 // cycles from a record's last beat until it must count
+  localparam int PICK_SLACK = 200;                 // cycles from a record's last beat until its slice's search must see it
+  localparam int SEEN_CYCLES = 8;                  // cycles from a record's last beat until the turn may see it
   bit           watch_jobs;
+  longint       turn_from;
   longint       fresh_since [SLICES][CARRIER_GROUPS];
   int           loads_ahead [SLICES][CARRIER_GROUPS];
   int           last_slice;
@@ -1279,11 +1281,17 @@ module hbf_tb;
 
   // TEST: QR TURN
   // A job shows at its slice's store port as a read request to the record region, and its result as
-  // a write burst to the precoder region. A record waits from the last beat of its write burst. A
-  // pick that passes over a record only counts once the record has waited PICK_SLACK cycles, which
-  // leaves the engine time to see the fresh bit and to win the slice's store port.
+  // a write burst to the precoder region. A record waits from the last beat of its write burst.
+  // The engine may choose the next slice as soon as the previous read has started, and hold it while
+  // the job before runs, so the turn only has to respect records that were waiting then, or that
+  // started the wait of an idle engine (turn_from). Within the slice, a passed-over group counts once
+  // it has waited PICK_SLACK cycles before the read, which leaves time for the search and the grant.
   function automatic bit overdue(int k, int g);
     return fresh_since[k][g] >= 0 && cycle - fresh_since[k][g] > PICK_SLACK;
+  endfunction
+
+  function automatic bit seen_by_turn(int k, int g);
+    return fresh_since[k][g] >= 0 && turn_from >= 0 && fresh_since[k][g] + SEEN_CYCLES <= turn_from;
   endfunction
 
   function automatic void check_pick(int k, int g);
@@ -1298,7 +1306,7 @@ module hbf_tb;
       for (int turn = 1; turn < SLICES; turn++) begin
         s = (last_slice + turn) % SLICES;
         if (s == k) break;
-        for (h = 0; h < CARRIER_GROUPS && !overdue(s, h); h++);
+        for (h = 0; h < CARRIER_GROUPS && !seen_by_turn(s, h); h++);
         if (h < CARRIER_GROUPS) begin
           fail($sformatf("qr_turn: job on slice %0d group %0d after a job on slice %0d, while slice %0d group %0d waited %0d cycles",
                          k, g, last_slice, s, h, cycle - fresh_since[s][h]));
@@ -1322,6 +1330,8 @@ module hbf_tb;
     fresh_since[k][g] = -1;
     last_slice = k;
     last_group[k] = g;
+    turn_from = -1;
+    foreach (fresh_since[s, h]) if (fresh_since[s][h] >= 0) turn_from = cycle;
     job_slice.push_back(k);
     job_group.push_back(g);
     job_read.push_back(cycle);
@@ -1349,8 +1359,10 @@ module hbf_tb;
     end
     if (!slice_st_we[k] && !slice_st_addr[k][7]) check_pick(k, g);
     if (slice_st_we[k] && slice_st_beat[k] == 5'(ST_BEATS - 1)) begin
-      if (!slice_st_addr[k][7]) fresh_since[k][g] = cycle;
-      else if (loads_ahead[k][g] > 0) loads_ahead[k][g]--;
+      if (!slice_st_addr[k][7]) begin
+        fresh_since[k][g] = cycle;
+        if (turn_from < 0) turn_from = cycle + SEEN_CYCLES;
+      end else if (loads_ahead[k][g] > 0) loads_ahead[k][g]--;
       else check_job_written(k, g);
     end
   endfunction
@@ -1381,6 +1393,7 @@ module hbf_tb;
       end
     end
     last_slice = -1;
+    turn_from = -1;
     job_slice = {};
     job_group = {};
     job_read = {};
