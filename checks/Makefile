@@ -265,12 +265,13 @@ interface: $(INTERFACE_LIST)
 
 # TWO APPLY COLUMNS
 # A build with COLUMNS = 2 serves 200 MHz carriers. Its RTL is a copy of rtl/ with the package's
-# COLUMNS set to 2, which the bench and its model then take as well. COLUMNS_2_EDIT is a further
-# sed expression for the package copy, which must change it (a bad-input case). The runs leave out those that address
-# groups beyond the 33 of a symbol at two columns, and the sustained and virus runs, which hold the
-# block's rates at four.
+# COLUMNS set to 2, which the bench and its model then take as well. COLUMNS_2_EDIT is a further sed
+# expression for the package copy, which must change it (a bad-input case). The flip, backlog and
+# disable_slot runs are left out, since the bench reads their fixed groups beyond the 33 of a symbol
+# at two columns.
 COLUMNS_2 := $(BUILD)/columns_2
-COLUMNS_2_TESTS ?= symbol_start qr_turn reset config disable_slot beam ingest random:+seed=1 rounding
+COLUMNS_2_TESTS ?= symbol_start qr_turn sustained virus reset config beam qr ingest store random:+seed=1 rounding \
+  overtake prefetch flip_edge
 COLUMNS_2_EDIT ?=
 
 .PHONY: columns-2
@@ -431,17 +432,33 @@ $(CASE_BUILD)/no_hold/rtl.f: $(INTERFACE)/rtl.f $(STORE_RTL)
 	sed 's|^.*/hbf_store\.sv$$|$(abspath $(dir $@))/hbf_store.sv|' $< > $@
 	test $$(grep -c '$(abspath $(dir $@))/hbf_store.sv' $@) -eq 1
 
+# The QR engine's pick before it followed the turn over slices: the first slice in turn whose store
+# port offers its grant in the cycle of the pick.
+QR_RTL := $(ROOT)/$(filter %/hbf_qr.sv,$(TOP_RTL))
+GRANT_PICK := $(CASE_BUILD)/grant_pick
+
+$(GRANT_PICK)/rtl.f: $(INTERFACE)/rtl.f $(QR_RTL) $(CASES)/qr_pick_on_grant.patch
+	mkdir -p $(dir $@)
+	patch -s -o $(dir $@)hbf_qr.sv $(QR_RTL) $(CASES)/qr_pick_on_grant.patch
+	sed 's|^.*/hbf_qr\.sv$$|$(abspath $(dir $@))/hbf_qr.sv|' $< > $@
+	test $$(grep -c '$(abspath $(dir $@))/hbf_qr.sv' $@) -eq 1
+
 # The bench's own cases need no layout, so bench-cases runs them alone.
 bench_cases = $(if $(FLIP_EDGE_CASE),$(call expect_failure,interface flip_edge with the store's hold term taken out,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/no_hold INTERFACE_TESTS=flip_edge INTERFACE_LIST=$(FLIP_EDGE_CASE),BENCH FAIL [0-9][0-9]);) \
-  $(call expect_failure,interface with a test that the bench lacks,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/interface INTERFACE_TESTS=unknown,BENCH FAIL)
+  $(call expect_failure,interface with a test that the bench lacks,$(MAKE) -s -C checks interface BUILD=$(CASE_BUILD)/interface INTERFACE_TESTS=unknown,BENCH FAIL); \
+  $(call expect_failure,interface qr_turn with the pick on the store port's grant,{ $(MAKE) -s -C checks interface BUILD=$(GRANT_PICK) INTERFACE_TESTS=qr_turn INTERFACE_LIST=$(GRANT_PICK)/rtl.f || { grep -h -m 1 'ERROR.*qr_turn: ' $(GRANT_PICK)/interface/qr_turn.log; false; }; },qr_turn: job on slice [0-3] group [0-9]* after); \
+  $(call expect_failure,columns-2 symbol_start with 66 groups a symbol,{ $(MAKE) -s -C checks columns-2 BUILD=$(CASE_BUILD)/groups_66 COLUMNS_2_TESTS=symbol_start COLUMNS_2_EDIT='$(GROUPS_66)' || { grep -h -m 1 'ERROR.*symbol_start: ' $(CASE_BUILD)/groups_66/columns_2/symbol_start.log; false; }; },symbol_start: slice [0-3] symbol [0-9]* RE 0: chain_first 0)
+
+# The package's symbol at 66 groups whatever COLUMNS is, as it was before the symbol followed COLUMNS.
+GROUPS_66 := s/^\( *localparam int GROUPS = \).*;/\166;/
 
 .PHONY: bench-cases
-bench-cases: $(FLIP_EDGE_CASE)
+bench-cases: $(FLIP_EDGE_CASE) $(GRANT_PICK)/rtl.f
 	@cd $(ROOT); failed=0; \
 	$(bench_cases); \
 	exit $$failed
 
-cases: $(CASE_BUILD)/slice_crossed.v $(FLIP_EDGE_CASE)
+cases: $(CASE_BUILD)/slice_crossed.v $(FLIP_EDGE_CASE) $(GRANT_PICK)/rtl.f
 	@cd $(ROOT); failed=0; \
 	$(call expect_failure,flat-timing with half a period of setup uncertainty,$(MAKE) -s -C checks flat-timing BUILD=$(CASE_BUILD)/flat_timing EXTRA_SDC=$(CASES)/tight_setup.sdc,setup WNS -); \
 	$(call expect_failure,flat-timing of a variant that was never routed,$(MAKE) -s -C checks flat-timing VARIANT=unrouted BUILD=$(CASE_BUILD)/unrouted,not routed yet); \
