@@ -8,13 +8,13 @@ BUILD := $(ROOT)/build/checks
 OPENROAD_EXE ?= openroad
 include $(ROOT)/tools/checks.mk
 
-CHECKS := flat-timing clock-tree utilization slvt bumps power-ratio ir-slices four-state scan-shift interface
+CHECKS := flat-timing clock-tree utilization slvt bumps power-ratio ir-slices four-state scan-shift interface columns-2
 .PHONY: all $(CHECKS) cases
 .DEFAULT_GOAL := all
 
 # LAYOUTS
 # VARIANT is the flow variant that both levels are read from, and TOP_DESIGN the design file of its
-# RTL and bench (hbf_top_eco with the variant eco, whose RTL is the patched copy under build/eco).
+# RTL and bench.
 VARIANT ?= base
 TOP_DESIGN ?= hbf_top
 SLICE := $(ROOT)/build/hbf_slice/results/asap7/hbf_slice/$(VARIANT)
@@ -238,9 +238,10 @@ power-ratio: $(POWER)/sustained.power $(POWER)/virus.power
 # load written after the group's prefetch for the next slot, a slot started by the sym_first that
 # disables its slice, the QR engine's order over slices and groups (qr_turn), and symbols that start
 # at group 0 with their settings and slots (symbol_start).
-# A colon separates a run's further plusargs (random:+seed=2). The ECO's sign-off bench holds the
-# rounding run in place of the second random run, which runs here instead.
-INTERFACE_TESTS ?= overtake prefetch disable_slot qr_turn symbol_start
+# A colon separates a run's further plusargs (random:+seed=2). The sign-off bench holds the rounding
+# run in place of the second random run, which runs here instead, and flip_edge watches the store port
+# at each slice's pins.
+INTERFACE_TESTS ?= overtake prefetch disable_slot random:+seed=2 flip_edge qr_turn symbol_start
 
 # Files added to the bench for these runs. The flip_edge and qr_turn runs watch the slices' store
 # ports (slice_store_ports.sv), which the sign-off bench may not reach.
@@ -421,7 +422,7 @@ $(CASE_BUILD)/slice_crossed.v: $(SLICE)/6_final.v
 	! cmp -s $< $@
 
 # The store's hold term taken out, so that a precoder written as the slot-starting RE reaches the
-# slice flips a slot early. Only the ECO's bench has the flip_edge run that must see it.
+# slice flips a slot early. The flip_edge run must see it.
 STORE_RTL := $(ROOT)/$(filter %/hbf_store.sv,$(TOP_RTL))
 FLIP_EDGE_CASE := $(if $(filter flip_edge,$(INTERFACE_TESTS)),$(CASE_BUILD)/no_hold/rtl.f)
 
