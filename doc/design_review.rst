@@ -3,14 +3,18 @@ Gopalganj-HBF design review
 
 The plan of Gopalganj-HBF was reviewed against the Gopalganj-HBF block implementation specification
 by working concrete cases through it and recomputing its budgets. Each row below is a fault that was
-shown by such a case. Rows DR1 to DR13 come from that review, and rows R1 to R4 from a second reading
-of the plan once the interface specification (Gopalganj-HBF interface) was written. Where a fix
+shown by such a case. Rows DR1 to DR13 come from that review, rows R1 to R4 from a second reading
+of the plan once the interface specification (Gopalganj-HBF interface) was written, and rows R5 and
+R6 from faults of the RTL found after release 1.2. Where a fix
 changed afterwards, the row gives the fix as built.
 
 Bench runs are named by their plusarg (``+test=flip``), flow runs in italics. A row stays open until
 every run it names has passed. The status was set from the bench runs at commit 23d6167, the top
 global route and clock tree of the top flow, and the whole sign-off runs of both levels in the run
-table, DR4 from the project's clock-tree and flat-timing checks on the layout of top sign-off 3. The ``COLUMNS = 2`` case of DR8 was run on a scratch copy of the package, which is not kept.
+table, DR4 from the project's clock-tree and flat-timing checks on the layout of top sign-off 3. The
+``COLUMNS = 2`` case of DR8 now runs in ``make -C checks columns-2`` (``sustained`` gives an apply
+latency of 10 cycles there). R5 and R6 were set from the runs of ``make -C checks columns-2`` and
+``make -C checks interface`` on the repaired RTL (record Release 2.0 candidate).
 
 .. list-table::
    :header-rows: 1
@@ -170,4 +174,24 @@ table, DR4 from the project's clock-tree and flat-timing checks on the layout of
      - medium
      - After reset the ingest discards every beat up to and including the first ``chs_tlast``.
      - ``+test=ingest``, ``+test=reset``
+     - closed
+   * - R5
+     - A ``COLUMNS = 2`` build fed 1,584-RE symbols of a 200 MHz carrier. The symbol was 66 groups
+       at every ``COLUMNS``, so only every other ``sym_first`` was honoured, and every second
+       symbol ran as groups 33 to 65 of the one before, with no ``chain_first``, shadow load or slot
+       start.
+     - high
+     - ``GROUPS`` follows ``COLUMNS`` (33 at 2), and with it the symbol length, the ingest's index
+       check, the QR engine's fresh bits and search and the store's regions. The ``COLUMNS = 4``
+       netlists do not change.
+     - ``symbol_start`` and the other runs of ``make -C checks columns-2``
+     - closed
+   * - R6
+     - Records of slices 0 and 2 sent interleaved were served 0, 0, 2, 2, and a slice whose store
+       port the ingest kept busy waited behind many jobs of other slices. The pick took the first
+       slice in turn whose grant was on offer in that cycle.
+     - medium
+     - The turn is a register that holds the next slice with a fresh record, and the read waits for
+       that slice's grant.
+     - ``qr_turn`` (interface runs of the own checks)
      - closed

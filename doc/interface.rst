@@ -512,9 +512,12 @@ the testbench, named by its plusarg (``+test=flip``).
      - Its precoder replaces the load once the job is done.
      - ``qr`` sends a load and a record for the same group 400 cycles later.
    * - Records of several slices and groups waiting at once
-     - They are served in the order that QR engine gives, and no other order is guaranteed.
+     - They are served in the order that QR engine gives, whatever the state of the store ports.
      - ``backlog`` sends records for groups 60 to 65 and 0 to 11 after one for group 59, and the
        high groups must be done first. ``sustained`` keeps records of every group waiting.
+       ``qr_turn`` sends records of two slices interleaved, and records of one slice behind loads
+       on its store port while three others keep the engine busy, and every job must follow the
+       turn over slices.
    * - A codebook write and the read of the same codebook by an issue
      - The read wins. The write waits with ``chs_tready`` low for up to two cycles. A payload
        accepted in cycle ``t`` or earlier is used by the issue of a ``tmg_symbol`` in cycle ``t``, a
