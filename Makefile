@@ -89,19 +89,27 @@ handoff-check:
 
 # SIGN-OFF
 # Every level from an empty build folder to GDS and its views, the whole sign-off run of each level,
-# slice first, the project's own checks, the hand-off with its read-back, and the mutant proofs. Each
-# step runs even when one before it fails (the hand-off reports the checks' figures too), and any
-# failure fails the command. The runs are the release runs by default (nothing may be open);
-# SIGNOFF_FLAGS= runs them plainly, and SIGNOFF_JOBS pins the number of the command's parallel jobs.
+# slice first, the project's own checks, the hand-off with its read-back, and the mutant proofs. The
+# own checks that need no sign-off figures run beside the top's sign-off run, which leaves the cores
+# that its jobs do not take, and the drop and bump checks after it. Each step runs even when one
+# before it fails (the hand-off reports the checks' figures too), and any failure fails the command.
+# The runs are the release runs by default (nothing may be open); SIGNOFF_FLAGS= runs them plainly,
+# and SIGNOFF_JOBS pins the number of the command's parallel jobs.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?= --release
+CHECKS_BESIDE := flat-timing clock-tree utilization slvt power-ratio four-state scan-shift interface columns-2
+CHECKS_AFTER := bumps ir-slices
 signoff:
 	$(MAKE) clean
 	$(MAKE) layouts
 	status=0; \
 	signoff run signoff/hbf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p $(CI); \
+	$(MAKE) -C checks $(CHECKS_BESIDE) > $(CI)/checks_beside.log 2>&1 & beside=$$!; \
 	signoff run signoff/hbf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	wait $$beside || status=1; \
+	echo "== own checks (run beside the top's sign-off)"; cat $(CI)/checks_beside.log; \
+	$(MAKE) -C checks $(CHECKS_AFTER) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
