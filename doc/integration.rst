@@ -280,6 +280,20 @@ IR maps is the specification's estimate of 2.5 mW and 4.0 mW a macro. Both are e
 Release
 -------
 
+The release 2.0 candidate repairs two faults of release 1.2's RTL and builds both levels again with
+the flow (plan, Changes after release 1.2; record Release 2.0 candidate). For the integrator:
+
+- The outline of both levels and the scripts that place the pins, SRAMs, slices, bumps and grid are
+  those of release 1.2. Every view of both levels is new: GDS, LEF abstract, Liberty, netlist and
+  SPEF.
+- The chain samples keep release 1.2's rounding (half to even), cycles and latency.
+- The QR engine serves slices in turn (slice 0 to 3, from the one after the last served) whatever
+  the state of their store ports, so a slice with a record waiting gets one job in every four,
+  however busy the ingest keeps its store port. The precoders and their arithmetic are unchanged.
+- A ``COLUMNS = 2`` build has 33 groups (1,584 REs) a symbol, and takes records and precoder loads for
+  groups 0 to 32 only. The ``COLUMNS = 4`` design is unchanged in this respect.
+- It is signed off on the working build, not yet from a clean clone.
+
 Release 1.2 changes the chain samples from round half up to round half to even (interface
 specification, Layer symbols and chain samples), made as an ECO on release 1.1's routed slice (record
 Rounding ECO). For the integrator:
