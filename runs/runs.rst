@@ -309,6 +309,36 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 7,008
+   * - repaired RTL, both flows, working build
+     - both
+     - 73324e7
+     - detailed route (flow reports)
+     - slice +12.9, top +11.4
+     - 0
+     - slice +2.1, top +2.9
+     - 0
+     - 0
+     - not read
+   * - release 2.0 candidate, slice, working build
+     - hbf_slice
+     - 73324e7 (RTL), run at 2f7b7e7
+     - sign-off, whole run with --record, SIGNOFF PASS (28 passed)
+     - +18.7
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 6,158
+   * - release 2.0 candidate, top, working build
+     - hbf_top
+     - 73324e7 (RTL), run at e3d5a32
+     - sign-off, whole run with --record, SIGNOFF PASS (29 passed)
+     - +7.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 7,066
 
 Records
 -------
@@ -330,3 +360,4 @@ Records
 - `Rounding ECO: chain samples rounded half to even <eco_round_half_even.rst>`_
 - `Release 1.2 candidate: the rounding ECO from a clean clone <release_1_2.rst>`_
 - `Release 1.2: the rounding ECO signed off from a clean clone <release_1_2_signoff.rst>`_
+- `Release 2.0 candidate: the repaired RTL laid out again <release_2_candidate.rst>`_
