@@ -280,8 +280,10 @@ IR maps is the specification's estimate of 2.5 mW and 4.0 mW a macro. Both are e
 Release
 -------
 
-The release 2.0 candidate repairs two faults of release 1.2's RTL and builds both levels again with
-the flow (plan, Changes after release 1.2; record Release 2.0 candidate). For the integrator:
+Release 2.0 (commit 6e28c35) repairs two faults of release 1.2's RTL and builds both levels again
+with the flow (plan, Changes after release 1.2; records Release 2.0 candidate and Release 2.0).
+``make signoff`` in a clean clone of it signed off both levels with ``--release``, passed every own
+check and built and read back the hand-off package. For the integrator:
 
 - The outline of both levels and the scripts that place the pins, SRAMs, slices, bumps and grid are
   those of release 1.2. Every view of both levels is new: GDS, LEF abstract, Liberty, netlist and
@@ -292,7 +294,6 @@ the flow (plan, Changes after release 1.2; record Release 2.0 candidate). For th
   however busy the ingest keeps its store port. The precoders and their arithmetic are unchanged.
 - A ``COLUMNS = 2`` build has 33 groups (1,584 REs) a symbol, and takes records and precoder loads for
   groups 0 to 32 only. The ``COLUMNS = 4`` design is unchanged in this respect.
-- It is signed off on the working build, not yet from a clean clone.
 
 Release 1.2 changes the chain samples from round half up to round half to even (interface
 specification, Layer symbols and chain samples), made as an ECO on release 1.1's routed slice (record

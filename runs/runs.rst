@@ -339,6 +339,26 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 7,066
+   * - release 2.0, slice, clean clone
+     - hbf_slice
+     - 6e28c35
+     - sign-off with --release, SIGNOFF PASS (29 passed, lock and record included)
+     - +18.7
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 6,158
+   * - release 2.0, top, clean clone
+     - hbf_top
+     - 6e28c35
+     - sign-off with --release, SIGNOFF PASS (30 passed, lock, levels and record included)
+     - +7.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 7,066
 
 Records
 -------
@@ -361,3 +381,4 @@ Records
 - `Release 1.2 candidate: the rounding ECO from a clean clone <release_1_2.rst>`_
 - `Release 1.2: the rounding ECO signed off from a clean clone <release_1_2_signoff.rst>`_
 - `Release 2.0 candidate: the repaired RTL laid out again <release_2_candidate.rst>`_
+- `Release 2.0: the repaired RTL signed off from a clean clone <release_2.rst>`_

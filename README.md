@@ -14,14 +14,24 @@ clock trunk alone is drawn in `runs/top_clock.png`, the routed slice in `runs/sl
 
 ## Status
 
-**The repaired design (release 2.0 candidate, with the RTL, constraints and flow of commit 73324e7)
-is signed off on the working build, not yet from a clean clone.** Two faults of release 1.2's RTL are repaired: a symbol now
-has 33 groups at `COLUMNS = 2` (66 at 4), so that a two-column build serves the 200 MHz carrier it
-is accepted for, and the QR engine serves slices in turn whatever the state of their store ports.
-The second change is in the top's control logic, so both levels are built again by the flow, with
-the rounding of release 1.2 folded into `rtl/` (plan, Changes after release 1.2). The layouts keep
-the floorplan, pins, grid and clock scripts of release 1.2. The ECO's patches and scripts stay in
+**Release 2.0 is commit 6e28c35.** Two faults of release 1.2's RTL are repaired: a symbol has 33
+groups at `COLUMNS = 2` (66 at 4), so that a two-column build serves the 200 MHz carrier it is
+accepted for, and the QR engine serves slices in turn whatever the state of their store ports. The
+second change is in the top's control logic, so both levels are built again by the flow, with the
+rounding of release 1.2 folded into `rtl/` (plan, Changes after release 1.2). The layouts keep the
+floorplan, pins, grid and clock scripts of release 1.2. The ECO's patches and scripts stay in
 `eco/`, `signoff/*_eco.toml` and `flow/scripts`, outside the build and CI, and run at commit 1d4be2a.
+
+`make signoff` in a clean clone of commit 6e28c35, beside the project's lock, from an empty build
+folder, ended with exit status 0 after 2 h 50 min (record Release 2.0):
+
+- `hbf_slice`: **SIGNOFF PASS with `--release`** (29 passed, lock and record among them).
+- `hbf_top`: **SIGNOFF PASS with `--release`** (30 passed), whose levels check found the slice's
+  passing run of the same command.
+- Every own check, the hand-off with its read-back and the mutant proofs passed in the same command.
+
+Its final DEFs of both levels equal those of the working build, whose runs are listed below with
+their figures, and every figure of the release runs equals the working build's.
 
 Runs on the working build (record Release 2.0 candidate in `runs/`):
 
@@ -34,7 +44,8 @@ Runs on the working build (record Release 2.0 candidate in `runs/`):
 - Own checks (`make -C checks all`): all passed, with flat timing +12.9 ps setup at SS and +0.5 ps
   hold at FF, clock tree, utilization, SLVT 15.5%, bumps, power ratio 1.38, ir-slices 1.469% /
   1.186%, four-state, scan shift, the interface runs (with `qr_turn`, `symbol_start` and
-  `flip_edge`) and the `COLUMNS = 2` build's bench (`columns-2`, 15 runs). `make -C checks cases` showed each of them failing on a bad input (13 cases, each `ok`).
+  `flip_edge`) and the `COLUMNS = 2` build's bench (`columns-2`, 15 runs). `make -C checks cases`
+  showed each of them failing on a bad input (13 cases, each `ok`).
 - Hand-off (`make handoff handoff-check`): the package was built from these views (58 files in its
   manifest) and read back in clean sessions. All 34 lines passed, the slack of both levels in both
   modes at SS and FF equal to sign-off's to 0.01 ps, and the four damaged copies each failed.
@@ -42,8 +53,6 @@ Runs on the working build (record Release 2.0 candidate in `runs/`):
 
 Open:
 
-- No `make signoff` with `--release` has run on this commit from a clean clone, so this is not a
-  release yet. Its release run is the next step.
 - Margins under the aims, each meeting its limit of 0: hold +0.6 ps in the slice (`scan_in[3]` to
   the first flop of its chain, at FF) and +0.5 ps in the flat block (`scan_in[48]` into the beam
   controller), against +3 ps, since the flow repairs hold on these port-to-flop paths to its margin
@@ -56,14 +65,17 @@ Open:
   of commit 1a6ecaa passed in 64 minutes, beside the release run and the hand-off on the same 15
   cores. Its longest part is the top's layout check, whose constrained and exceptions checks took
   51 of those minutes after 12 minutes of flows. All of the checks stay in CI rather than move out of
-  it.
+  it. The later commits change `make signoff` and the documents, not `make test`, and CI itself has
+  not run on them yet.
+- The `COLUMNS = 2` build is simulated only, not synthesized or laid out, and the bench's `flip`,
+  `backlog` and `disable_slot` runs are left out there, since they use fixed groups above 32.
 - SRAM timing and power rest on the kit's typical-only SRAM views and the specification's
   per-macro estimates.
 
 Release 1.2 (commit 8f01456) and release 1.1 (commit b596852) stay signed off as recorded (records
 Release 1.2 and Release 1.1): `make signoff` from a clean clone of each gave SIGNOFF PASS with
 `--release` at both levels. Release 1.2 is release 1.1's layouts with the rounding ECO on the slice.
-The table below gives the repaired design's figures.
+The table below gives release 2.0's figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -86,8 +98,8 @@ The table below gives the repaired design's figures.
 | scan chains | 72 at the top, 16 a slice, under 700 flops | every chain flushed | `make -C checks scan-shift` |
 | die area | slice 23,400 um2, top 140,700 um2 | 23,391 and 140,622 um2 | sign-off |
 
-Sign-off figures come from the whole runs of the release 2.0 candidate on the working build (record
-Release 2.0 candidate, RTL of commit 73324e7), the others from the project's own checks on the same
+Sign-off figures come from the release runs of release 2.0 (record Release 2.0), equal to those of
+the working build (record Release 2.0 candidate), the others from the project's own checks on the same
 layouts, as the last column names. Release 1.2's figures are in its record. The cell count is about
 half the estimate: both levels came out smaller at their first synthesis, and the plan was corrected
 rather than padded (see the plan's Trial synthesis section). The IR maps of both levels are in
