@@ -252,12 +252,15 @@ group whose result has not started to be written, so that only a record received
 replace a loaded precoder. A record that arrives while a job on its group runs sets the fresh bit
 again and is processed after that job.
 
-The engine runs one job at a time. For each job it picks the next slice in turn (slice 0 to 3, from the
-one after the last served) that has a fresh record, and in that slice the group that the search finds.
-It then waits for that slice's store-port grant to read the record. The pick does not look at the store
-ports, so no slice is passed over because its store port is busy. The search in a slice steps one group
-a cycle from the group after the last served, so it can reach a record up to 66 cycles after the record
-is written, and every record that becomes fresh before the pick takes part. The order is not otherwise
+The engine runs one job at a time. For each job it picks the next slice in turn (slice 0 to 3, from
+the one after the last served) that has a fresh record, and in that slice the group that the search
+finds. It then waits for that slice's store-port grant to read the record. The next slice is chosen
+once the previous read has started. The choice holds from the cycle in which that slice's search
+finds a group until its read, which can come a whole job later, so a record of another slice that
+becomes fresh meanwhile waits for a later turn. The pick does not look at the store ports, so no
+slice is passed over because its store port is busy. The search in a slice steps one group a cycle
+from the group after the last served, so it can reach a record up to 66 cycles after the record is
+written, and every record that becomes fresh before the pick takes part. The order is not otherwise
 guaranteed, so the bench checks only that every group ends on the precoder of its newest record or
 load. A job's precoder is written to the slice's next bank like a precoder load. With records always
 waiting, jobs complete at most 581 cycles apart on average. With the engine idle, the precoder of a

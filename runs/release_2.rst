@@ -66,3 +66,11 @@ Not run
   cases, record Release 2.0 candidate).
 - The margins under the aims (hold at the scan inputs, setup at the top's ingest) are as in the
   candidate's record.
+
+After the release
+-----------------
+
+The interface specification (section QR engine) now says when the next job's slice is chosen: once
+the previous read has started, holding from the cycle in which that slice's search finds a group
+until its read. This describes the release's engine as built and changes no file of the design, so
+no run was made for it.
