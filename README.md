@@ -65,8 +65,7 @@ Open:
   of commit 1a6ecaa passed in 64 minutes, beside the release run and the hand-off on the same 15
   cores. Its longest part is the top's layout check, whose constrained and exceptions checks took
   51 of those minutes after 12 minutes of flows. All of the checks stay in CI rather than move out of
-  it. The later commits change `make signoff` and the documents, not `make test`, and CI itself has
-  not run on them yet.
+  it. CI itself ran `make test` on the landing of commit ca688ac and passed in 3,455 s (58 min).
 - The `COLUMNS = 2` build is simulated only, not synthesized or laid out, and the bench's `flip`,
   `backlog` and `disable_slot` runs are left out there, since they use fixed groups above 32.
 - SRAM timing and power rest on the kit's typical-only SRAM views and the specification's
