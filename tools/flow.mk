@@ -92,16 +92,27 @@ floorplan place cts route: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 # The finish stage also reads the level's own files of FINISH_INPUTS (its hook and ECO list), which
 # the flow does not date. Their digest is kept beside the results, and a digest that differs, or none,
 # removes the stage's log, so that the stage runs again on the routed database.
+# The route stage's hook and the scripts that it sources (ROUTE_INPUTS) are kept the same way, and
+# a digest that differs removes the routed database, which the later stages follow by date.
 FINISH_INPUTS ?=
 FINISH_DIGEST := $(RESULTS)/finish.inputs
+ROUTE_INPUTS ?=
+ROUTE_DIGEST := $(RESULTS)/route.inputs
 LOGS := $(BUILD)/logs/asap7/$(LEVEL)/$(FLOW_VARIANT)
 
 finish: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+ifneq ($(strip $(ROUTE_INPUTS)),)
+	cd $(HBF_ROOT) && sha256sum $(ROUTE_INPUTS) > $(ROUTE_DIGEST).new
+	cmp -s $(ROUTE_DIGEST).new $(ROUTE_DIGEST) || rm -f $(LOGS)/5_2_route.log $(RESULTS)/5_2_route.odb
+endif
 ifneq ($(strip $(FINISH_INPUTS)),)
 	cd $(HBF_ROOT) && sha256sum $(FINISH_INPUTS) > $(FINISH_DIGEST).new
 	cmp -s $(FINISH_DIGEST).new $(FINISH_DIGEST) || rm -f $(LOGS)/6_report.log $(RESULTS)/6_final.odb
 endif
 	$(ORFS) $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+ifneq ($(strip $(ROUTE_INPUTS)),)
+	mv $(ROUTE_DIGEST).new $(ROUTE_DIGEST)
+endif
 ifneq ($(strip $(FINISH_INPUTS)),)
 	mv $(FINISH_DIGEST).new $(FINISH_DIGEST)
 endif
