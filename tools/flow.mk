@@ -67,10 +67,15 @@ ifeq ($(LEVEL),hbf_top)
 PNR_SETTINGS += HBF_CLOCK_ESTIMATE=$(HBF_ROOT)/tools/pnr_clock.tcl
 endif
 
+# The repair on the routed wires takes laypnr's option that keeps a repair to the failing paths
+# (HBF_REPAIR_OPTIONS).
+PNR_REPAIR_OPTIONS ?= -few_cells
+
 ORFS = cd $(HBF_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(HBF_ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(NETLIST) \
-  CTS_ARGS="$(PNR_CTS_ARGS)" $(PNR_SETTINGS) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+  CTS_ARGS="$(PNR_CTS_ARGS)" $(PNR_SETTINGS) HBF_REPAIR_OPTIONS="$(PNR_REPAIR_OPTIONS)" \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
