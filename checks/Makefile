@@ -136,8 +136,10 @@ bumps:
 # get copies under their own names.
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS := $(ROOT)/sim/fakeram_256x128.sv $(ROOT)/sim/fakeram7_256x256.sv
-# The routed top holds clock gates of two threshold flavours (the ECO of its finish stage).
-CLOCK_GATE_MODELS := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/ICGx1_ASAP7_75t_L.sv
+# The routed top holds clock gates of more than one threshold flavour (the ECO list of its route
+# stage).
+CLOCK_GATE_MODELS := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/ICGx1_ASAP7_75t_L.sv \
+  $(ROOT)/sim/ICGx1_ASAP7_75t_SL.sv
 
 $(BUILD)/cells/kit.f:
 	mkdir -p $(BUILD)/cells

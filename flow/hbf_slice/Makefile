@@ -19,6 +19,8 @@ SUPPLY_PIN_PIECE := 10.8
 
 .DEFAULT_GOAL := placed
 FINISH_TARGETS := final-image
+# The route stage's hook and the settings
+ROUTE_INPUTS := flow/hbf_slice/config.mk flow/scripts/route_repair.tcl
 include $(HBF_ROOT)/tools/flow.mk
 
 # PICTURE OF THE ROUTED SLICE

@@ -56,3 +56,11 @@ export POST_CTS_TCL = $(HBF_SCRIPTS)/slice_cts_repair.tcl
 # Hold keeps 10 ps in hand, since the slice reads a few ps worse in flat timing with the top and the
 # flow's estimate is not the extraction of sign-off.
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# After detailed routing, hold is repaired again to the same margin on the routed extraction
+# (route_repair.tcl). Routed, the scan inputs' first registers had kept 3 ps of the 10.
+export POST_DETAIL_ROUTE_TCL = $(HBF_SCRIPTS)/route_repair.tcl
+export HBF_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# One BUFx2 adds about 11 ps at FF next to its register.
+export HBF_ROUTE_HOLD_BUFFER = BUFx2_ASAP7_75t_R

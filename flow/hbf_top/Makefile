@@ -26,8 +26,10 @@ PLACED_LEF :=
 IMAGE_SCRIPT := flow/scripts/top_image.tcl
 IMAGE_LEFS := $(SYNTH_MACRO_LEFS)
 FINISH_TARGETS := bumps timing final-image
-# The finish stage's hook and the ECO that it applies, with the settings that list the swaps.
-FINISH_INPUTS := flow/hbf_top/config.mk flow/hbf_top/finish.tcl flow/scripts/top_eco.tcl
+# The hooks of the route and finish stages, the scripts that they source and the settings
+ROUTE_INPUTS := flow/hbf_top/config.mk flow/hbf_top/route.tcl flow/scripts/top_eco.tcl \
+  flow/scripts/route_repair.tcl
+FINISH_INPUTS := flow/hbf_top/config.mk flow/hbf_top/finish.tcl
 
 # The top's own views are timed with the slices' views of the same corner.
 VIEW_MACRO_LIBS := $(SLICE_VIEWS)/hbf_slice_CORNER.lib $(ASAP7)/lib/NLDM/fakeram7_256x256.lib

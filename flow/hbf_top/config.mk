@@ -112,16 +112,24 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HBF_FLOW)/hbf_top/fastroute.tcl
+# After detailed routing the stage swaps the ECO list's masters and repairs on the routed
+# extraction (route.tcl): hold to the same 10 ps, and setup to 16 ps by taking out hold buffers that
+# the routed wires made needless and by threshold swaps. Routed, the flow's extraction read the
+# top's ports about 2.5 ps better than sign-off's, so 16 ps keeps the 10 ps aimed for there.
+export POST_DETAIL_ROUTE_TCL = $(HBF_FLOW)/hbf_top/route.tcl
+export HBF_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# One BUFx2 adds about 11 ps at FF next to its register.
+export HBF_ROUTE_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export HBF_ROUTE_SETUP_MARGIN = 16
 
 # ECO ON THE ROUTED DATABASE
-# The finish stage swaps the masters listed here before it writes the final views
-# (flow/scripts/top_eco.tcl). The ingest gate's enable, from chs_tvalid, held the top's worst setup
-# slack at SS, +9.75 ps in top sign-off 3 and release 1.0, with 61.7 ps of the RVT gate's setup time
-# and its branch kept 12 ps late for it. The LVT gate of the same layout has a shorter setup time and
-# a faster gated clock: timed on the release's hand-off views, the gate's slack rose to +23.8 ps at SS
-# and that branch came 12.8 ps earlier at SS (4.7 ps at FF), nearer the block's mean, and hold into the
-# ingest registers rose at both corners. No path from the ingest registers lost hold below +16 ps.
-export HBF_ECO_SWAPS = u_ingest.u_gate.u_icg ICGx1_ASAP7_75t_L
+# The route stage swaps the masters listed here once the design is routed
+# (flow/scripts/top_eco.tcl). The ingest gate's enable, from chs_tvalid, comes a whole gated tree
+# ahead of the ingest registers and has held the top's worst setup slack at SS since release 1.0
+# (+9.75 ps with the RVT gate, whose setup time was 61.7 ps). The gate takes the SLVT flavour of the
+# same layout. On one routed top, sign-off's slack at the gate was +4.7 ps with the LVT flavour of
+# release 1.1 and +11.6 ps with the SLVT one, and hold at FF stayed +10.1 ps (record Route repair).
+export HBF_ECO_SWAPS = u_ingest.u_gate.u_icg ICGx1_ASAP7_75t_SL
 
 # FINISH
 # The slices' own layout goes into the GDS. The codebook SRAMs have no layout in the kit and stay

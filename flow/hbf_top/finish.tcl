@@ -3,6 +3,3 @@
 # extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-# The ECO on the routed database (HBF_ECO_SWAPS in the level's settings).
-source [file join [file dirname [info script]] .. scripts top_eco.tcl]

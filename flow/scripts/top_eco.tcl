@@ -1,6 +1,6 @@
 # ECO ON THE ROUTED DATABASE
-# Sourced in the finish stage, after the routed and filled database is loaded and before the final
-# database, DEF, netlist and parasitics are written from it. HBF_ECO_SWAPS lists pairs of an instance
+# Sourced in the route stage once the design is routed, before the repair on the routed wires, so
+# that the repair times the final masters. HBF_ECO_SWAPS lists pairs of an instance
 # and the master that it takes. Only a swap between threshold flavours of one cell is allowed: the
 # two masters must have the same size and the same pins at the same places, so the routing stands
 # unchanged and only the GDS differs. Anything else stops the stage.

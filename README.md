@@ -109,7 +109,7 @@ rather than padded (see the plan's Trial synthesis section). The IR maps of both
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog of both levels, one module a file |
-| `sim/` | behavioural models of the SRAM macros and of the clock gate in its RVT and LVT flavours |
+| `sim/` | behavioural models of the SRAM macros and of the clock gate in its RVT, LVT and SLVT flavours |
 | `model/` | the bit-exact reference model |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC of both levels and both modes |
