@@ -362,10 +362,10 @@ port, the slices, the spine, the channels and the ring by query:
   corners. The chains therefore mix LVT, RVT and SLVT buffers, whose delays scale apart.
 - The ingest clock gate's enable comes from ``chs_tvalid``, and about 170 ps of gated tree stand
   between the gate and its registers. That branch aims 12 ps late at SS and 5 ps early at FF, which
-  keeps the gate's setup and the payload inputs' hold both met. The top's ECO stage then gives the
-  routed gate its LVT flavour (same layout, see the record Top ECO), whose shorter setup time and
-  faster gated clock lift the gate's setup slack from +9.75 to +25.3 ps and bring the branch 12.8 ps
-  earlier at SS and 4.7 ps earlier at FF, nearer the block's mean.
+  keeps the gate's setup and the payload inputs' hold both met. Once the top is routed, its ECO list
+  gives the gate a faster threshold flavour of the same layout, whose shorter setup time and faster
+  gated clock lift the gate's setup slack (records Top ECO and Route repair). The gate is SLVT, since
+  with the LVT flavour of release 1.1 the rebuilt top kept only +4.7 ps there.
 - The codebook SRAMs' clock pins are taken off the clock for the tree, since the tree builder put
   them on one macro tree with the slices. Each then gets its own copy of the leaf buffer of the
   nearest ungated register.
@@ -476,6 +476,16 @@ need and the result.
      - The top's drop is read with the slice pins at one node, and the worst drop of the ir-slices
        check sits at the east edge's output buffers.
      - top sign-off 2, to be run again
+   * - Timing repaired again on the routed extraction, with one hold buffer a register pin
+     - Routed, the slice's ``scan_in[3]`` kept +0.6 ps of the 10 ps of hold that the flow had given it
+       before routing, and the top's worst setup path still carried hold buffers that routing had
+       made needless. The flow's own hold repair after routing took some 200 buffers for a few
+       pins and cost one scan input its setup. The slice now reads +10.4 ps of hold in sign-off.
+     - route repair
+   * - The ingest clock gate in its SLVT flavour
+     - With the top rebuilt on the repaired slice, the LVT gate's enable kept +4.7 ps of setup, and
+       the SLVT gate gave +11.6 ps on the same layout.
+     - route repair
 
 Sign-off levels
 ---------------

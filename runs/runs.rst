@@ -359,6 +359,66 @@ Figures of a flow run come from the flow's own reports, figures of a sign-off ru
      - 0
      - 0
      - 7,066
+   * - route repair, slice, trial (the flow's own hold repair)
+     - hbf_slice
+     - first, uncommitted route_repair.tcl on ca688ac
+     - sign-off, slack only
+     - +18.7
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - n/a
+   * - route repair, top, trial (the flow's own hold repair, LVT gate)
+     - hbf_top
+     - first, uncommitted route_repair.tcl on ca688ac
+     - sign-off, slack only, FAIL
+     - -1.4
+     - n/a
+     - +12.1
+     - 0
+     - 0
+     - n/a
+   * - route repair, top, trial (one buffer a pin, LVT gate)
+     - hbf_top
+     - route_repair.tcl of 87f1110 on ca688ac, LVT gate
+     - sign-off, slack only
+     - +4.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - n/a
+   * - route repair, top, trial (one buffer a pin, SLVT gate)
+     - hbf_top
+     - route_repair.tcl of 87f1110 on ca688ac, same top
+     - sign-off, slack only
+     - +11.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - n/a
+   * - route repair, slice, working build
+     - hbf_slice
+     - 87f1110
+     - sign-off, whole run with --record, SIGNOFF PASS (28 passed)
+     - +18.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 6,158
+   * - route repair, top, working build
+     - hbf_top
+     - 87f1110
+     - sign-off, whole run with --record, SIGNOFF PASS (29 passed)
+     - +14.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 6,937
 
 Records
 -------
@@ -382,3 +442,4 @@ Records
 - `Release 1.2: the rounding ECO signed off from a clean clone <release_1_2_signoff.rst>`_
 - `Release 2.0 candidate: the repaired RTL laid out again <release_2_candidate.rst>`_
 - `Release 2.0: the repaired RTL signed off from a clean clone <release_2.rst>`_
+- `Route repair: hold and setup on the routed wires <route_repair.rst>`_

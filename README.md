@@ -30,34 +30,33 @@ folder, ended with exit status 0 after 2 h 50 min (record Release 2.0):
   passing run of the same command.
 - Every own check, the hand-off with its read-back and the mutant proofs passed in the same command.
 
-Its final DEFs of both levels equal those of the working build, whose runs are listed below with
-their figures, and every figure of the release runs equals the working build's.
+Its final DEFs of both levels equal those of the working build of that commit (record Release 2.0
+candidate). Release 2.0 kept less margin than the plan aims at, though every limit was met: hold
++0.6 ps in the slice and +0.5 ps in the flat block against +3 ps, and setup +7.1 ps at the top
+against +10 ps.
 
-Runs on the working build (record Release 2.0 candidate in `runs/`):
+**Working build after release 2.0 (commit 87f1110), not a release.** Both levels now repair timing
+once more on the routed extraction, one hold buffer next to each register pin under 10 ps, and at
+the top the hold buffers that routing made needless leave the paths under 16 ps of setup. The top's
+ECO list gives the ingest clock gate its SLVT flavour (record Route repair). RTL, pins, outline,
+SRAM placement and grid are release 2.0's. Whole runs on the working build:
 
-- `hbf_slice`: **SIGNOFF PASS** (28 passed) in a whole run with `--record`, which wrote its figures
-  to `runs/signoff.csv` and cannot be combined with `--release`. Setup +18.7 ps, hold +0.6 ps,
-  drop 0.227% / 0.198%, 59.7 mW, mutants 29 of 30 and 18 of 20.
-- `hbf_top`: **SIGNOFF PASS** (29 passed) in a whole run with `--record`, whose levels check found
-  the slice's passing run. Setup +7.1 ps, hold +3.8 ps, drop 1.472% VDD and 1.188% VSS (limit 2.0%),
+- `hbf_slice`: **SIGNOFF PASS** (28 passed) with `--record`, which wrote its figures to
+  `runs/signoff.csv` and cannot be combined with `--release`. Setup +18.7 ps, hold +10.4 ps,
+  drop 0.227%, 59.7 mW, mutants 29 of 30 and 18 of 20.
+- `hbf_top`: **SIGNOFF PASS** (29 passed) with `--record`, whose levels check found the slice's
+  passing run. Setup +14.5 ps, hold +8.0 ps, drop 1.450% VDD and 1.237% VSS (limit 2.0%), 281.1 mW,
   DRC and LVS passed, mutants 29 of 30 and 18 of 20.
-- Own checks (`make -C checks all`): all passed, with flat timing +12.9 ps setup at SS and +0.5 ps
-  hold at FF, clock tree, utilization, SLVT 15.5%, bumps, power ratio 1.38, ir-slices 1.469% /
-  1.186%, four-state, scan shift, the interface runs (with `qr_turn`, `symbol_start` and
-  `flip_edge`) and the `COLUMNS = 2` build's bench (`columns-2`, 15 runs). `make -C checks cases`
-  showed each of them failing on a bad input (13 cases, each `ok`).
-- Hand-off (`make handoff handoff-check`): the package was built from these views (58 files in its
-  manifest) and read back in clean sessions. All 34 lines passed, the slack of both levels in both
-  modes at SS and FF equal to sign-off's to 0.01 ps, and the four damaged copies each failed.
-- `make mutant-proofs`: 13 of 13 tasks as expected, and the bad input fails.
+- Own checks, the groups that `make signoff` runs beside the top's sign-off and after it: all
+  passed, with flat timing +12.9 ps setup at SS and +10.1 ps hold at FF, clock tree, utilization,
+  SLVT 14.7%, bumps, power ratio 1.38, ir-slices 1.447% / 1.235%, four-state, scan shift, the
+  interface runs and the `COLUMNS = 2` build's bench (15 runs). The hand-off package has not
+  been built from these layouts.
 
 Open:
 
-- Margins under the aims, each meeting its limit of 0: hold +0.6 ps in the slice (`scan_in[3]` to
-  the first flop of its chain, at FF) and +0.5 ps in the flat block (`scan_in[48]` into the beam
-  controller), against +3 ps, since the flow repairs hold on these port-to-flop paths to its margin
-  and no further; setup +7.1 ps at the top (`chs_tdata` into the ingest's gated payload registers),
-  against +10 ps.
+- The working build is not released: no clean-clone `make signoff`, hand-off read-back or CI run
+  has covered it yet, so release 2.0 stays the package to integrate, with its margins as above.
 - Sign-off still counts slice mutant 110 as a survivor, since its bench cannot watch the store port
   (the own interface run `flip_edge` catches it), and the other survivors rest on the proofs of
   `formal/mutants` and the record Rounding ECO.
@@ -74,32 +73,32 @@ Open:
 Release 1.2 (commit 8f01456) and release 1.1 (commit b596852) stay signed off as recorded (records
 Release 1.2 and Release 1.1): `make signoff` from a clean clone of each gave SIGNOFF PASS with
 `--release` at both levels. Release 1.2 is release 1.1's layouts with the rounding ECO on the slice.
-The table below gives release 2.0's figures.
+The table below gives the working build's figures (commit 87f1110).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 (aim +10 ps) | slice +18.7 ps, top +7.1 ps | sign-off |
-| hold slack, FF | at least 0 (aim +3 ps) | slice +0.6 ps, top +3.8 ps | sign-off |
-| flat timing across the hierarchy, both modes, SS and FF | at least 0 | setup +12.9 ps, hold +0.5 ps | `make -C checks flat-timing` |
+| setup slack, SS 0.63 V 100 C, 813.8 ps | at least 0 (aim +10 ps) | slice +18.7 ps, top +14.5 ps | sign-off |
+| hold slack, FF | at least 0 (aim +3 ps) | slice +10.4 ps, top +8.0 ps | sign-off |
+| flat timing across the hierarchy, both modes, SS and FF | at least 0 | setup +12.9 ps, hold +10.1 ps | `make -C checks flat-timing` |
 | symbol_cycles | at most 6,336 | 6,336 | bench `+test=sustained` |
 | qr_group_cycles | at most 581 | 347 | bench `+test=sustained` |
 | apply_latency_cycles | at most 10 | 8 (10 on the `COLUMNS = 2` build) | bench `+test=sustained` |
 | static IR, slice (virus run) | 0.4% | 0.227% | sign-off |
-| static IR, top, from the bumps (virus run) | 2.0% | 1.472% VDD, 1.188% VSS (1.469% and 1.186% in the ir-slices cross-check) | sign-off |
-| virus power against sustained, whole block, SRAMs at stated power | at least 1.3 | 1.38 (239.6 against 173.3 mW; 2.26 with SRAM power by access) | `make -C checks power-ratio` |
+| static IR, top, from the bumps (virus run) | 2.0% | 1.450% VDD, 1.237% VSS (1.447% and 1.235% in the ir-slices cross-check) | sign-off |
+| virus power against sustained, whole block, SRAMs at stated power | at least 1.3 | 1.38 (237.8 against 172.3 mW; 2.26 with SRAM power by access) | `make -C checks power-ratio` |
 | coverage, lines and branches | 90% each | slice 99.3% and 98.3%, top 99.1% and 97.6% | sign-off |
-| cells, all levels | about 310,000 (estimate) | 181,506 synthesized (4 x 36,825 + 34,206) | sign-off |
+| cells, all levels | about 310,000 (estimate) | 181,474 synthesized (4 x 36,825 + 34,174) | sign-off |
 | slice utilization | 62% at the floorplan | 62.9% floorplan, 64.9% routed | `make -C checks utilization` |
-| clock insertion from the pin | at most 650 ps | 578.9 ps (SS), 347.8 ps (FF) | `make -C checks clock-tree` |
-| skew in a slice / across the block | 60 / 120 ps | 21.8 / 40.9 ps (SS), 18.0 / 23.4 ps (FF) | `make -C checks clock-tree` |
-| top port registers about the block's mean | within 30 ps | 10.4 ps (SS), 9.7 ps (FF) | `make -C checks clock-tree` |
-| SLVT share | at most 35% | 15.5% of the block's cells | `make -C checks slvt` |
+| clock insertion from the pin | at most 650 ps | 570.8 ps (SS), 348.6 ps (FF) | `make -C checks clock-tree` |
+| skew in a slice / across the block | 60 / 120 ps | 21.8 / 39.9 ps (SS), 18.0 / 28.5 ps (FF) | `make -C checks clock-tree` |
+| top port registers about the block's mean | within 30 ps | 12.2 ps (SS), 10.1 ps (FF) | `make -C checks clock-tree` |
+| SLVT share | at most 35% | 14.7% of the block's cells | `make -C checks slvt` |
 | scan chains | 72 at the top, 16 a slice, under 700 flops | every chain flushed | `make -C checks scan-shift` |
 | die area | slice 23,400 um2, top 140,700 um2 | 23,391 and 140,622 um2 | sign-off |
 
-Sign-off figures come from the release runs of release 2.0 (record Release 2.0), equal to those of
-the working build (record Release 2.0 candidate), the others from the project's own checks on the same
-layouts, as the last column names. Release 1.2's figures are in its record. The cell count is about
+Sign-off figures come from the whole runs on the working build of commit 87f1110 (record Route
+repair), the others from the project's own checks on the same layouts, as the last column names.
+Release 2.0's figures are in its record, and release 1.2's in its own. The cell count is about
 half the estimate: both levels came out smaller at their first synthesis, and the plan was corrected
 rather than padded (see the plan's Trial synthesis section). The IR maps of both levels are in
 `runs/` (`ir_*.png`).
