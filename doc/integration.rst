@@ -283,8 +283,9 @@ Release
 Release 2.0 is the release to integrate. The working build after it (record Route repair) repairs
 timing once more on each level's routed extraction and gives the ingest clock gate its SLVT
 flavour. Its RTL, pins, outline, SRAM placement and grid are release 2.0's, and every view of both
-levels is new. Its figures in the README come from whole sign-off runs on the working build, and
-no clean-clone ``make signoff`` or hand-off has run on it yet, so it is not a release.
+levels is new. Its figures in the README come from whole sign-off runs on the working build, whose
+hand-off package was built and read back, but no clean-clone ``make signoff`` has run on it yet, so
+it is not a release.
 
 Release 2.0 (commit 6e28c35) repairs two faults of release 1.2's RTL and builds both levels again
 with the flow (plan, Changes after release 1.2; records Release 2.0 candidate and Release 2.0).

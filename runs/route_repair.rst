@@ -111,12 +111,17 @@ these layouts (``make -C checks`` with flat-timing, clock-tree, utilization, slv
 four-state, scan-shift, interface and columns-2, then bumps and ir-slices): flat timing +12.9 ps
 setup at SS and +10.1 ps hold at FF, power ratio 1.38, ir-slices 1.447% / 1.235%, SLVT 14.7%.
 
+``make handoff handoff-check`` built the package from these views (58 files in its manifest) and
+read it back in clean sessions: all 34 lines passed, the slack of both levels in both modes at SS
+and FF equal to sign-off's to 0.01 ps (the top's setup 14.49 ps against 14.49, its hold 7.99 ps
+against 7.99), and each of the four damaged copies failed.
+
 Not run
 -------
 
 - No clean-clone ``make signoff`` has run on this flow, so no ``--release`` run has judged it, and
   release 2.0 stays the release.
-- ``make -C checks cases`` and ``make mutant-proofs`` were not run again. Neither reads the layout.
+- ``make -C checks cases`` and ``make mutant-proofs`` were not run again on these layouts.
 - CI has not run on these commits before this landing.
 - The top's route stage times the slices by their Liberty views, as the flow does everywhere, and
   flat timing alone sees both levels' routed wires together.

@@ -50,13 +50,15 @@ SRAM placement and grid are release 2.0's. Whole runs on the working build:
 - Own checks, the groups that `make signoff` runs beside the top's sign-off and after it: all
   passed, with flat timing +12.9 ps setup at SS and +10.1 ps hold at FF, clock tree, utilization,
   SLVT 14.7%, bumps, power ratio 1.38, ir-slices 1.447% / 1.235%, four-state, scan shift, the
-  interface runs and the `COLUMNS = 2` build's bench (15 runs). The hand-off package has not
-  been built from these layouts.
+  interface runs and the `COLUMNS = 2` build's bench (15 runs).
+- Hand-off (`make handoff handoff-check`) from these views: 58 files in its manifest, all 34 lines
+  of the read-back passed, the slack of both levels in both modes at SS and FF equal to sign-off's
+  to 0.01 ps, and the four damaged copies each failed.
 
 Open:
 
-- The working build is not released: no clean-clone `make signoff`, hand-off read-back or CI run
-  has covered it yet, so release 2.0 stays the package to integrate, with its margins as above.
+- The working build is not released: no clean-clone `make signoff` or CI run has covered it yet,
+  so release 2.0 stays the package to integrate, with its margins as above.
 - Sign-off still counts slice mutant 110 as a survivor, since its bench cannot watch the store port
   (the own interface run `flip_edge` catches it), and the other survivors rest on the proofs of
   `formal/mutants` and the record Rounding ECO.
